@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each fault below was shown
+with a concrete failing case. Rows R1 to R9 come from that review. Rows S1 to
+S5 were found when the interface and microarchitecture chapters were reviewed
+in the same way, and the last row records a change of plan figures that those
+chapters made. The fixes are in the plan and the interface chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 68-row picture ends with row 67 on P3 sending a snapshot that no row
+       uses. P4 loads it for row 4 of the next picture and stays one snapshot
+       behind. A picture one CTU wide waits forever.
+     - high
+     - Row-start flags init, sync and send. Send only when the next row
+       continues the slice and the picture is at least two CTUs wide.
+       Snapshots carry their row, and the receiver checks it. Rows map to
+       partitions continuously across pictures.
+     - ``cabac_cluster_tb +test=two_pictures``, ``+test=narrow_pictures``,
+       ``cabac_partition_tb +test=narrow_rows``, Murphi model ``make model``
+   * - R2
+     - With the output stalled and a short CTU 2, CTU 3 retakes the shadow
+       while it is still being copied, and the next row's snapshot mixes two
+       CTUs.
+     - high
+     - The coder holds at the next CTU start until the copy is complete, at
+       most 38 cycles once a row. An assertion checks that no retake happens
+       during a copy.
+     - ``cabac_partition_tb +test=stall_short_ctu2``, ``make model``
+   * - R3
+     - ``split_cu_flag`` and ``cu_skip_flag`` of row 1, CTU 0 need the CU
+       above, in a row that the partition never sees.
+     - high
+     - CTU_START carries the above CTU's bottom-edge depths, skip flags and
+       availability.
+     - ``cabac_partition_tb +test=above_row``
+   * - R4
+     - A substream containing 00 00 01 grows by one byte in emulation
+       prevention, but its entry point left that byte out.
+     - high
+     - The packer counts the emulation-prevention bytes of its own substream.
+       Each substream ends byte-aligned on a nonzero byte, so the count is
+       exact.
+     - ``cabac_partition_tb +test=workload`` (every entry point checked
+       against the raw length plus the count)
+   * - R5
+     - With about 160 mW on 18 VDD bumps the top's 2.25% share does not
+       hold, and the PLL sites could take three bumps of one rail beside P5
+       and P6.
+     - high
+     - Split 2.5% top and 0.5% partition at 1.25 x peak. Wide M8 and M9
+       straps under every pad, sources spread over each pad, PLL sites two of
+       each rail.
+     - grid-only top run ``make ir-grid``, then the top's IR check at
+       sign-off
+   * - R6
+     - At 250 pixels per 1,000 cycles P0 to P3 code 9 rows of a 68-row
+       picture in 17.7 M cycles against a 16.58 M-cycle period, about 1,875
+       per 1,000 cycles for the cluster.
+     - medium
+     - Rows map by the global row count. The partition target is 275 (268 on
+       a per-picture schedule, plus the CTU-start and row-start waits).
+     - ``cabac_partition_tb +test=workload`` against 275,
+       ``cabac_cluster_tb +test=workload`` against 2,000 and
+       ``+test=two_pictures``
+   * - R7
+     - A full 8K picture takes 16.6 M cycles, far beyond the bench's time
+       limit, and the workload is repeated for netlists, mutants and power.
+     - medium
+     - The workload is a strip at least 16 CTUs wide. The picture rate is
+       derived from its window figure in the workload chapter.
+     - ``cabac_cluster_tb +test=workload``, CI bench check within its time
+       limit
+   * - R8
+     - A BIST start during core reset or in mid-traffic loses the first queue
+       writes or a snapshot move, which never stalls.
+     - medium
+     - A start is accepted only out of reset and idle. Link readies and
+       credits stay low during BIST, and only a core reset leaves it.
+     - ``cabac_partition_tb +test=bist``, ``cabac_cluster_tb +test=bist``,
+       ``+test=resets``
+   * - R9
+     - 64 partition chains make 16 ``clk`` chains, and the ``reg_clk``
+       registers a 17th, against 16 scan port pairs.
+     - medium
+     - ``scan_in[16:0]`` and ``scan_out[16:0]``, chain 16 for ``reg_clk``
+       alone.
+     - CI floorplan and scan check, scan-shift simulation through all 17
+       chains
+   * - S1
+     - A pricing result depended on when the shadow changed, so one
+       candidate could be priced against two CTUs' states.
+     - high
+     - A candidate uses the shadow current when its first beat is accepted.
+       No new candidate is accepted while a retake waits. The result carries
+       the shadow's sequence number and CTU column.
+     - ``cabac_partition_tb +test=pricing_retake``
+   * - S2
+     - A registered copy of the ``ready`` input of an output link lags the
+       receiver by one cycle, so one beat is lost and the next repeated.
+     - high
+     - ``rate_rsp_ready`` and ``sub_ready`` drive the output register's load
+       enable directly, with a port budget of their own (plan, Timing
+       budgets).
+     - ``cabac_partition_tb +test=backpressure``,
+       ``cabac_cluster_tb +test=bs_backpressure``
+   * - S3
+     - The split IR analysis feeds each partition as a uniform sink and misses
+       the macro current beside the keep-out, where P5 has one VDD bump left.
+     - high
+     - The top run includes each partition's M6 straps, fed at the real M7
+       crossings, with cell and macro currents at their placed positions.
+       Open until the top grid run exists.
+     - ``make ir-grid``, then the top's IR check at sign-off
+   * - S4
+     - In a picture exactly two CTUs wide the snapshot was tied to the start
+       of CTU 2, which never comes, and the next row waits forever.
+     - high
+     - The snapshot marker follows CTU_END of CTU 1 whether or not CTU 2
+       exists.
+     - ``cabac_partition_tb +test=narrow_rows``,
+       ``cabac_cluster_tb +test=narrow_pictures``
+   * - S5
+     - The outcome of ``reg_rst_n`` alone, or ``rst_n`` alone, at the register
+       port was undefined for an access in progress.
+     - medium
+     - Defined in the interface chapter, Resets.
+     - ``cabac_cluster_tb +test=resets``
+   * - P1
+     - The plan counted about 190 states in 48 snapshot words. The enabled
+       Main-profile tools have 151, in 38 words.
+     - low
+     - Plan figures changed. A move takes 43 of its 54 cycles, and the copy
+       hold is at most 38 cycles.
+     - ``cabac_cluster_tb +test=two_pictures`` (every sync row loads a
+       snapshot and every substream is decoded), ``make model``

@@ -1,0 +1,524 @@
+Plan
+====
+
+The cluster ``cabac_cluster`` is the HEVC CABAC entropy coder of an 8K60
+broadcast encoder, built in ASAP7 for a 995 MHz clock. The encoder codes eight
+CTU rows at once as wavefront substreams, and each row pipeline has its own
+entropy partition. The cluster is therefore one hardened partition,
+``cabac_partition``, placed eight times around a top level. A partition
+binarizes the syntax elements of its rows, codes the bins with a multi-bin
+arithmetic coder and prices mode-decision candidates. The top passes the
+wavefront context snapshots from row to row, merges the eight substreams into
+slice data with their entry points, and holds the register port and the memory
+BIST control.
+
+What is seen at the ports is specified in the `interface chapter
+<interface.html>`_, and the units and their signals in the `microarchitecture
+chapter <microarchitecture.html>`_. The `workload chapter <workload.html>`_
+derives the throughput that the design must sustain. Cell counts, outlines and
+power figures below are planning figures. The first synthesis replaces them,
+and the README's results table gives the measured values.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition
+     - ``cabac_partition``, about 27,000 cells and 5 SRAM macros, placed 8
+       times
+   * - Top
+     - ``cabac_cluster``, about 10,000 cells of its own, 40 macros in all
+   * - Core clock ``clk``
+     - 1.005 ns (995 MHz) in ``func``, 10 ns in ``shift``
+   * - Register-port clock ``reg_clk``
+     - 10 ns in both modes, asynchronous to ``clk``
+   * - Modes
+     - ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1)
+   * - Corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
+   * - Clock uncertainty
+     - setup 30 ps, hold 10 ps, both clocks and both modes
+   * - Vt mix
+     - SLVT at most 35% of the cells of each level
+   * - ``LANES``
+     - rate-estimator lanes per partition, 4 planned, 2 to 6 allowed
+
+The partition has one clock and one reset. The top has two clock domains, and
+the only crossings between them are in the register port, through two-flop
+synchronizers. No register has an asynchronous reset, because no ASAP7 scan
+flop has one.
+
+Partition
+---------
+
+Units and pipeline
+~~~~~~~~~~~~~~~~~~
+
+Syntax words enter through a registered link with a skid buffer. The
+binarizer turns each syntax element into bins, selects their contexts, and
+writes one queue entry per cycle into the bin queue: one regular bin with a
+run of up to four bypass bins, a terminate bin, or a marker. The arithmetic
+coder reads one entry per cycle in four stages. A1 reads the context state and
+looks up the LPS ranges of both possible next states, A2 updates range and
+state, A3 updates low with the bypass run, and A4 resolves carries. The byte
+packer fills the two halves of the substream buffer, which the top drains as
+blocks. The rate estimator prices candidates against a shadow copy of the
+contexts, one bin per lane per cycle, and each result carries the sequence
+number and CTU column of the copy that priced it. The snapshot unit copies the shadow into
+the outgoing macro after CTU 1 of a send row, sends it to the next partition,
+and loads the incoming one at the start of a sync row.
+
+The regular-bin loop closes in A2 in one cycle. A2 holds a select on
+``range[7:6]``, an 8-bit subtraction, the MPS/LPS choice and a fixed shift,
+about 350 ps of the 975 ps that remain after the setup uncertainty at SS.
+
+The ``LANES`` parameter sets the pricing capacity to ``LANES`` bins per cycle.
+It also sets the read fanout of the shadow copy, which is the second timing
+risk after the A2 loop. Each lane reads one of 151 states through a mux
+pipelined over two cycles. If placed paths show the fanout to be the limit,
+the shadow is split in two copies, each serving half of the lanes.
+
+Context states and snapshots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Main-profile tool set of the interface chapter uses 151 context variables.
+This is the standard's count for the enabled syntax elements (ITU-T H.265,
+clause 9.3.2.2), with transform skip and transquant bypass disabled. Each state
+has 7 bits, so the live array and the shadow copy hold 1,057 flops each.
+
+A snapshot packs four states to a 28-bit word, so 151 states fill 38 words and
+leave one slot unused. A move counts from the first read of the outgoing macro
+to the last write of the incoming one. It takes 38 reads on consecutive cycles
+and five stages after the last (macro read, output port register, top relay
+register, input port register, macro write), so the last word is written in
+cycle 43 of the 54 allowed. The top keeps one relay register per hop. The
+11 spare cycles are margin, not room for more stages.
+
+While the shadow is being copied into the outgoing macro, the coder holds at
+the next CTU start, so the shadow is never retaken during a copy. The hold
+lasts at most 38 cycles once per send row.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Ports
+     - Power (planning)
+   * - outgoing snapshot
+     - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - one
+     - 1.5 mW
+   * - incoming snapshot
+     - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - one
+     - 1.5 mW
+   * - bin queue
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - one read, one write
+     - 3 mW
+   * - substream buffer, two halves
+     - ``fakeram7_256x32``
+     - 8.36 x 42.00 each
+     - one
+     - 3 mW each
+
+The macro power is taken at one access every cycle. Each macro is instanced
+only in its wrapper, which also holds the BIST collar. The kit has no usable
+simulation model for the 64x28 macro or the register file, so the project
+writes its own models against the LEF pins. The macros' Liberty views are
+typical only. Their cells are derated by 10% in every corner, and every timing
+figure through a macro is an estimate.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - snapshot relay
+     - one register per hop on the ring P0, P1, ..., P7, P0, and one for the
+       credit coming back
+   * - substream merger
+     - takes whole blocks from the partitions in round-robin order and emits
+       them with a header beat on the 128-bit ``bs_*`` output
+   * - register port
+     - four-phase handshake on ``reg_clk``, registers in the ``clk`` domain
+   * - BIST control
+     - starts the partitions' engines and gathers done and fail bits
+   * - reset distribution
+     - a synchronizer per domain and one register per destination
+
+Timing budgets
+--------------
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets follow from the top's wiring. They are input
+and output delays measured from the mean arrival of ``clk`` at the
+partition's registers, so skew between the partition and the top registers it
+talks to counts against the margins below.
+
+The syntax and pricing links are not registered in the top. A bit enters at a
+north-edge pin, passes an input buffer in the north strip, and runs on M7 over
+the north row to the partition's pin. For a south-row partition it also
+crosses the spine. The longest wire is about 180 um (129 um from the north
+strip to a south-row pin, plus the offset along the pin group). With the M7
+figures that the placer uses for ASAP7 (about 9.7 ohm and 0.13 fF per um), such
+a wire has 1.7 kohm and 24 fF. It adds about 20 ps of distributed delay, and
+its load costs a driver of about 1.2 kohm another 30 ps, so the input buffer,
+the driver and the wire take about 110 ps at SS. The top's share is set to 200 ps for inputs, which also covers
+detours, OCV, the slow edge at the end of the wire and the difference between
+these figures and extraction. The partition's input delay is then the 400 ps
+external delay plus 200 ps. The same wire carries the outputs the other way to
+a north-strip output buffer, and the top's share there is 150 ps. A spine link
+runs between a partition port register and a top register within about 60 um,
+which needs about 100 ps, and its budget splits the cycle evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget (``func``)
+     - Left inside the partition
+   * - ``syn_valid``, ``syn_data``, ``rate_req_valid``, ``rate_req_data``,
+       ``rate_rsp_ready``
+     - input delay 600 ps
+     - 375 ps, pin to register
+   * - ``syn_ready``, ``rate_req_ready``, ``rate_rsp_valid``,
+       ``rate_rsp_data``
+     - output delay 550 ps
+     - 425 ps, clock to pin
+   * - ``rst_n``, ``sub_ready``, ``snap_in_*``, ``snap_out_credit``,
+       ``bist_start``
+     - input delay 500 ps
+     - 475 ps
+   * - ``sub_*`` outputs, ``snap_out_*`` outputs, ``snap_in_credit``,
+       ``bist_done``, ``bist_fail``, ``sts_*``
+     - output delay 500 ps
+     - 475 ps
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - 5,000 ps in and out
+     - 4,970 ps
+
+Minimum delays are 0 ps at every port. Flat timing across the hierarchy checks
+hold and setup with the real wires.
+
+Ready inputs of output links
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered except ``rate_rsp_ready`` and
+``sub_ready``. Each drives the load enable of its link's output register and
+the ``in_ready`` of the unit behind it, because a registered copy would lose
+one beat and repeat the next. ``rate_rsp_ready`` has the north input budget,
+which leaves 375 ps inside the partition for a fanout to 57 register enables
+and the estimator's result stall. ``sub_ready`` has the spine budget, which
+leaves 475 ps for 35 enables and the substream buffer's read stall.
+
+Top budgets
+~~~~~~~~~~~
+
+At the cluster's pins the syntax and pricing links have 400 ps of input and
+output delay, the ``bs_*`` output link 500 ps, and the register port 45% of
+the ``reg_clk`` period. Scan ports are timed in ``shift`` only.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline is near square at 53% utilization, counting cells and macros
+against the core. With about 27,000 cells at an average 0.134 um2 (3,620 um2)
+and 1,159 um2 of macros, the core is about 95 x 95 um. The floorplan script
+computes the side from the synthesized netlist's area, so the first synthesis
+sets the real figure, and a 1.08 um margin surrounds the core.
+
+The macros sit against the edges with their pins toward the logic that uses
+them. The bin queue is on the west edge beside the binarizer. The two
+substream halves stack on the east edge beside the packer. The snapshot macros
+take the south-west (incoming) and south-east (outgoing) corners beside their
+ports. The coder and the context array take the center, and the estimator
+lanes the north center. The east edge is the fullest. The outgoing snapshot
+macro (6.00 um) and the two halves (84.00 um), with 1.08 um between them, need
+about 92 um of the 95 um, so the halves must stack upward from the outgoing
+macro rather than around the center of the edge.
+
+All 340 signal pins sit on the south edge, which faces the spine, on M5 at a
+0.096 um minimum spacing. They take about 33 um of the edge, in groups from
+west to east: ``snap_in_*``, ``syn_*``, ``clk`` and ``rst_n``, ``bist_*`` and
+``scan_*``, ``rate_*``, ``sub_*``, ``snap_out_*`` and ``sts_*``. Signals route
+up to M6.
+
+Top
+~~~
+
+The top places the partitions in two rows of four on an east-west spine. The
+north row is P0 to P3 from west to east in R0. The south row is P7, P6, P5, P4
+from west to east in R180, so every ring hop joins adjacent ports. P3 to P4 and
+P7 to P0 cross the spine at its ends, and P5 to P6 crosses the gap above the
+PLL keep-out. The outline follows from the partition side a = 95 um, channels
+of c = 12 um, a spine of s = 30 um and a north strip of n = 8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Value
+   * - gap between P6 and P5
+     - keep-out 60 um plus 2 um on each side
+     - 64 um
+   * - width
+     - south row, 4a + 2c + 64
+     - 468 um
+   * - north row
+     - 4a + 3c
+     - 416 um
+   * - end strips
+     - (468 - 416) / 2 on each side, a tall
+     - 26 x 95 um
+   * - height
+     - n + 2a + s
+     - 228 um
+   * - area
+     - 468 x 228
+     - 0.107 mm2
+
+.. list-table:: Placement (origin at the south-west corner, um)
+   :header-rows: 1
+
+   * - Object
+     - x
+     - y
+     - Orientation
+   * - P7, P6
+     - 0, 107
+     - 0
+     - R180
+   * - PLL keep-out
+     - 204 to 264
+     - 0 to 40
+     -
+   * - P5, P4
+     - 266, 373
+     - 0
+     - R180
+   * - spine
+     - 0 to 468
+     - 95 to 125
+     -
+   * - P0, P1, P2, P3
+     - 26, 133, 240, 347
+     - 125
+     - R0
+   * - west strip, east strip
+     - 0 to 26, 442 to 468
+     - 125 to 220
+     -
+   * - north strip
+     - 0 to 468
+     - 220 to 228
+     -
+
+The space above the keep-out (64 x 55 um) carries top cells, the P5 to P6 hop
+and the clock feed. The west strip holds the register port and the BIST
+control beside the west-edge pins. The merger sits at the east end of the
+spine, its output stage in the east strip beside the ``bs_*`` pins, and the
+substream buses are pipelined along the spine. The north strip holds the
+input and output buffers of the syntax and pricing links, grouped above each
+partition column.
+
+Top signals route up to M7, and M8 and M9 carry power only. About 460 wires
+run along the spine (the eight ``sub_*`` links, BIST, status, reset and scan)
+against about 1,000 tracks on M4 and M6 in its 30 um. The links of two
+partitions, 380 wires, cross each north-row partition on M7, against about
+1,480 M7 tracks over its 95 um, so the rest is left to the M7 power straps.
+
+Clocking
+--------
+
+The ``clk`` pin sits on the south edge in the 2 um between the keep-out and
+P5. The clock runs north through the space above the keep-out to the root
+buffer at the center of the spine (234, 110). From there an H-tree along the
+spine branches to the two halves of the spine (x = 117 and 351), then to the
+four partition columns, where each leaf drives the ``clk`` pins of the north
+and the south partition and the top's own registers nearby. The tree is
+balanced to the partitions' insertion delay. The latency to a partition's
+``clk`` pin plus that partition's own insertion delay equals the latency to
+the top's registers, to within 20 ps, so that port registers on both sides of
+a boundary see the same edge. The partition's insertion delay is taken from
+its timing model, and the README's results table gives it.
+
+``reg_clk`` enters on the west edge and drives a small tree in the west strip
+that serves only the register port's ``reg_clk`` registers. It is not balanced
+against ``clk``. In ``shift`` mode both clocks run at 10 ns on the same trees,
+and every clock gate is held open by ``scan_en`` on its test enable.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` may change at any time relative to their clocks.
+Each passes a two-flop synchronizer in the west strip. The core reset then
+passes one register per destination, placed beside it (each partition, the
+merger, the register port and the BIST control), and the partition registers
+it once more at its port. Assertion and release therefore both reach every
+core register within five ``clk`` cycles after the pin changes. Every
+register has a synchronous reset or none, so the clock must run while a reset
+is asserted, and a reset pulse must last at least 8 cycles of its clock. The
+effect of each reset alone is given in the interface chapter, Resets.
+
+Power grid and IR drop
+----------------------
+
+Peak power comes from the lowest-QP intra workload, with every coder,
+estimator and queue busy, and is planned at about 160 mW for the cluster. Of
+this the macros take 96 mW, at 3 mW for each 256x32 or 128x64 and 1.5 mW for
+each 64x28, accessed every cycle. The testbench's workload run gives the
+activity of the logic, and the README's results table gives the measured peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+   * - partition
+     - M1 and M2 rails on the rows, M5 straps (0.12 um, 2.7 um pitch) and M6
+       straps (0.288 um, 2.7 um pitch). The M6 straps are the partition's
+       supply pins. The macros' M4 pins meet the M5 straps.
+   * - top
+     - M9 (vertical) and M8 (horizontal) straps near their maximum width,
+       several under each bump pad. M7 straps drop onto the partitions' M6
+       straps and onto the top's own M5 and M6 straps. M1 and M2 rails cover
+       the spine and the strips.
+
+Bumps sit on a 50 um pitch, 10 columns by 4 rows at x = 9 + 50i and
+y = 39 + 50j. A site is VDD when i + j is even and VSS otherwise, so the rails
+alternate along every row and column. The four sites at j = 0 and i = 3 to 6
+(x = 159 to 309) lie over and beside the keep-out and carry the PLL's own
+supply. They take two sites of each rail and feed nothing of the cluster. The
+remaining 36 sites give 18 VDD and 18 VSS bumps. P6 and P5 each lose one of
+the four sites above them, and P5 keeps only one VDD site, so its VDD current
+comes partly from bumps 50 to 100 um away over M8 and M9. Each bump feeds the
+grid over its whole pad, so the IR analysis places several sources under each
+pad.
+
+The limit is 3% per rail at 1.25 times peak power, at each level. Drops of
+the two levels add, so the limit is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - At 1.25 x peak
+     - At peak
+   * - top (bumps to the partitions' M6 straps)
+     - 2.5%
+     - 2.0%
+   * - partition (M6 straps to the cells)
+     - 0.5%
+     - 0.4%
+
+Static drop scales with current, so the sign-off checks the peak figures. At
+0.63 V the cluster draws about 0.25 A at peak, about 14 mA per VDD bump, and
+18 mA at 1.25 times peak. At 1.5 W/mm2 the top share is the hardest budget of
+the design. A grid-only top run (``make ir-grid``) therefore comes before the
+floorplan is frozen. It must model each partition's M6 straps as a grid fed at
+the real M7 crossings, with cell and macro currents at their placed positions.
+A uniform sink per partition would miss the macros beside the keep-out, where
+P5's substream halves and P6's bin queue sit once the partitions are turned by
+R180. The project's scripts draw the IR maps per rail at 1.25 times peak.
+
+Test
+----
+
+Every flop is an ASAP7 ``SDFH`` scan flop. Its QN output feeds the next scan
+input, so each stage inverts, and a bit shifted through n flops leaves the
+chain inverted when n is odd. Chains are stitched by location after the first
+global placement, and no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Content
+   * - partition
+     - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
+     - one chain per vertical strip of the partition, about 625 flops each
+   * - top, ``clk``
+     - 16 (``scan_in[15:0]``)
+     - chain 4m + k passes through partition chains 2k and 2k+1 of the north
+       and the south partition of column m, and a share of the top's own
+       ``clk`` registers, about 2,650 flops, balanced within 10%
+   * - top, ``reg_clk``
+     - 1 (``scan_in[16]``)
+     - the register port's ``reg_clk`` registers alone
+
+Column m is 0 for P0 and P7, 1 for P1 and P6, 2 for P2 and P5 and 3 for P3
+and P4. Shift runs at 100 MHz with both resets held high, so a full load of
+the longest chain takes about 27 us. Clock gating uses the kit's ICG behind
+the ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
+
+Memory BIST runs march C- (10 operations per word) over all 40 macros. Each
+partition's engine tests its five macros in turn, 768 words or about 7,700
+cycles, and all eight partitions run at once. The test is started and read
+through the register port (CONTROL, STATUS, BIST_FAIL_LOW and BIST_FAIL_HIGH).
+It is shown by simulation on the final netlists, with a faulty macro model
+that must be reported as failing. A start is refused unless the partition is
+out of reset and idle, and only a core reset leaves BIST, because the test
+overwrites the macros.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Planned
+     - Limit
+   * - partition utilization
+     - 53% in about 95 x 95 um
+     - 53%, near square
+   * - partition pins
+     - 340 in about 33 um
+     - 95 um edge
+   * - east edge of the partition
+     - about 92 um of macros and spaces
+     - 95 um
+   * - A2 loop
+     - about 350 ps
+     - 975 ps
+   * - snapshot move
+     - 43 cycles
+     - 54 cycles
+   * - spine wires
+     - about 460
+     - about 1,000 tracks
+   * - M7 over a north-row partition
+     - 380 wires
+     - about 1,480 tracks
+   * - top chain length
+     - about 2,650 flops
+     - balanced within 10%
+   * - partition throughput
+     - 275 pixels per 1,000 cycles
+     - 268 needed, see the workload chapter
+   * - IR drop at peak
+     - top 2.0%, partition 0.4%
+     - 3% per rail at 1.25 x peak
