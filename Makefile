@@ -1,0 +1,139 @@
+.DEFAULT_GOAL := all
+BUILD ?= build
+THREADS ?= 8
+LANES ?= 2
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+-include tools/checks.mk
+-include mk/model.mk
+
+PARTITION_FILES := $(shell cat rtl/cabac_partition.f)
+CLUSTER_FILES := $(shell cat rtl/cabac_cluster.f)
+PARTITION := $(BUILD)/cabac_partition
+CLUSTER := $(BUILD)/cabac_cluster
+VIEWS := $(PARTITION)/views
+
+.PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
+	pictures floorplan-check equiv early bench ci signoff clean FORCE
+all: place cluster-place
+
+# content stamps: a stage is redone when the content of its inputs changes
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@echo "$(STAMP_SETTINGS)" | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan.tcl
+PARTITION_SDC = constraints/cabac_partition.func.sdc constraints/cabac_partition_common.sdc
+CLUSTER_SDC = constraints/cabac_cluster.func.sdc constraints/cabac_cluster_common.sdc
+
+# partition: synthesis
+$(PARTITION)/synth.inputs: STAMP_SETTINGS = LANES=$(LANES)
+$(PARTITION)/synth.inputs: $(PARTITION_FILES) rtl/cabac_partition.f constraints/cabac_partition.func.sdc \
+		constraints/cabac_partition_common.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(PARTITION)/synth/synth.v: $(PARTITION)/synth.inputs
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=cabac_partition SYNTH_FILES=rtl/cabac_partition.f SYNTH_SDC=constraints/cabac_partition.func.sdc \
+		SYNTH_OUT=$(dir $@) SYNTH_PARAMETERS="LANES=$(LANES)" \
+		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+	@grep -h "FLOW-040" $(dir $@)synth.log
+
+# partition: floorplan, grid, scan swap, placement, chains
+PARTITION_LAYOUT = BLOCK=cabac_partition OUT_DIR=$(abspath $(PARTITION)/pnr) THREADS=$(THREADS) \
+	SDC=$(abspath constraints/cabac_partition.func.sdc) PLACE_DENSITY=0.62 SCAN_CHAINS=8 TOP_LAYER=M6
+
+$(PARTITION)/floorplan.inputs: $(PARTITION)/synth/synth.v $(LAYOUT_SCRIPTS) $(PARTITION_SDC) flow/cabac_partition/floorplan.tcl \
+		flow/cabac_partition/pdn.tcl FORCE
+	$(stamp)
+
+$(PARTITION)/pnr/2_floorplan.odb: $(PARTITION)/floorplan.inputs
+	@mkdir -p $(dir $@)
+	$(PARTITION_LAYOUT) NETLIST=$(abspath $(PARTITION)/synth/synth.v) $(LAYOUT_RUN) flow/floorplan.tcl \
+		> $(dir $@)2_floorplan.log 2>&1 || (tail -20 $(dir $@)2_floorplan.log; exit 1)
+	@grep -h "outline:" $(dir $@)2_floorplan.log
+
+$(PARTITION)/place.inputs: $(PARTITION)/pnr/2_floorplan.odb $(LAYOUT_SCRIPTS) $(PARTITION_SDC) flow/place.tcl FORCE
+	$(stamp)
+
+$(PARTITION)/pnr/3_place.odb: $(PARTITION)/place.inputs
+	$(PARTITION_LAYOUT) $(LAYOUT_RUN) flow/place.tcl > $(dir $@)3_place.log 2>&1 || (tail -20 $(dir $@)3_place.log; exit 1)
+	@cat $(dir $@)3_place_wns.rpt $(dir $@)3_place_tns.rpt
+
+# partition: abstract and timing views of the placed partition, one corner a session
+$(VIEWS)/cabac_partition_%.lib: $(PARTITION)/pnr/3_place.odb flow/views.tcl $(PARTITION_SDC)
+	@mkdir -p $(dir $@)
+	$(PARTITION_LAYOUT) CORNERS=$* VIEW_STAGE=3_place VIEW_DIR=$(abspath $(VIEWS)) TIMING_VIEW=1 \
+		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
+$(VIEWS)/cabac_partition.lef: $(VIEWS)/cabac_partition_slow.lib
+
+views: $(VIEWS)/cabac_partition.lef $(VIEWS)/cabac_partition_typical.lib $(VIEWS)/cabac_partition_fast.lib
+
+# cluster: synthesis around the hardened partition
+$(CLUSTER)/synth.inputs: $(CLUSTER_FILES) rtl/cabac_cluster.f constraints/cabac_cluster.func.sdc \
+		constraints/cabac_cluster_common.sdc tools/synth.tcl $(VIEWS)/cabac_partition_slow.lib FORCE
+	$(stamp)
+
+$(CLUSTER)/synth/synth.v: $(CLUSTER)/synth.inputs
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=cabac_cluster SYNTH_FILES=rtl/cabac_cluster.f SYNTH_SDC=constraints/cabac_cluster.func.sdc \
+		SYNTH_OUT=$(dir $@) SYNTH_LIBS=$(abspath $(VIEWS)/cabac_partition_slow.lib) SYNTH_BLACKBOXES=cabac_partition \
+		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+	@grep -h "FLOW-040" $(dir $@)synth.log
+
+CLUSTER_LAYOUT = BLOCK=cabac_cluster OUT_DIR=$(abspath $(CLUSTER)/pnr) THREADS=$(THREADS) \
+	SDC=$(abspath constraints/cabac_cluster.func.sdc) PLACE_DENSITY=0.55 SCAN_CHAINS=17 TOP_LAYER=M7 \
+	EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) \
+	EXTRA_LIBS="slow $(abspath $(VIEWS)/cabac_partition_slow.lib) fast $(abspath $(VIEWS)/cabac_partition_fast.lib)" \
+	PARTITION_CHAIN_LENGTHS="$$(sed -n 's/^scan: chain [0-9]* holds \([0-9]*\) flops/\1/p' $(PARTITION)/pnr/3_place.log)"
+
+$(CLUSTER)/floorplan.inputs: $(CLUSTER)/synth/synth.v $(VIEWS)/cabac_partition.lef $(LAYOUT_SCRIPTS) $(CLUSTER_SDC) \
+		flow/cabac_cluster/floorplan.tcl flow/cabac_cluster/pdn.tcl FORCE
+	$(stamp)
+
+$(CLUSTER)/pnr/2_floorplan.odb: $(CLUSTER)/floorplan.inputs
+	@mkdir -p $(dir $@)
+	$(CLUSTER_LAYOUT) NETLIST=$(abspath $(CLUSTER)/synth/synth.v) $(LAYOUT_RUN) flow/floorplan.tcl \
+		> $(dir $@)2_floorplan.log 2>&1 || (tail -20 $(dir $@)2_floorplan.log; exit 1)
+	@grep -h "outline:" $(dir $@)2_floorplan.log
+
+# grid-only run: each partition a current sink at its pins, fed from the cluster's bumps
+PEAK_PARTITION_MW ?= 20
+$(CLUSTER)/pnr/ir_grid.txt: $(CLUSTER)/pnr/2_floorplan.odb flow/cabac_cluster/ir_grid.tcl flow/cabac_cluster/bumps.tcl flow/ir_map.py
+	$(CLUSTER_LAYOUT) IR_SCALE=1.25 PARTITION_POWER_MW=$(PEAK_PARTITION_MW) $(LAYOUT_RUN) flow/cabac_cluster/ir_grid.tcl \
+		> $(CLUSTER)/pnr/ir_grid.log 2>&1 || (tail -20 $(CLUSTER)/pnr/ir_grid.log; exit 1)
+	set -e; size=$$(sed -n 's/.*outline:.*die \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(CLUSTER)/pnr/2_floorplan.log); \
+	for rail in VDD VSS; do python3 flow/ir_map.py $(CLUSTER)/pnr/ir_grid_$$rail.voltage.csv $$rail 0.63 $$size \
+		$(CLUSTER)/pnr/ir_grid_$$rail.png $(CLUSTER)/pnr/ir_grid_blocks.txt; done > $@
+	@cat $@
+
+$(CLUSTER)/place.inputs: $(CLUSTER)/pnr/2_floorplan.odb $(PARTITION)/pnr/3_place.odb $(LAYOUT_SCRIPTS) $(CLUSTER_SDC) \
+		flow/place.tcl FORCE
+	$(stamp)
+
+$(CLUSTER)/pnr/3_place.odb: $(CLUSTER)/place.inputs
+	$(CLUSTER_LAYOUT) $(LAYOUT_RUN) flow/place.tcl > $(dir $@)3_place.log 2>&1 || (tail -20 $(dir $@)3_place.log; exit 1)
+	@cat $(dir $@)3_place_wns.rpt $(dir $@)3_place_tns.rpt
+
+synth: $(PARTITION)/synth/synth.v
+floorplan: $(PARTITION)/pnr/2_floorplan.odb
+place: $(PARTITION)/pnr/3_place.odb
+cluster-synth: $(CLUSTER)/synth/synth.v
+cluster-floorplan: $(CLUSTER)/pnr/2_floorplan.odb
+cluster-place: $(CLUSTER)/pnr/3_place.odb
+ir-grid: $(CLUSTER)/pnr/ir_grid.txt
+
+# pictures of the placed levels
+%/3_place.png: %/3_place.odb flow/picture.tcl
+	DEF=$*/3_place.def PICTURE=$@ PICTURE_LAYERS="M5 M6" PICTURE_RESOLUTION=0.1 \
+		EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) $(PICTURE_RUN) flow/picture.tcl > $*/picture.log 2>&1
+pictures: $(PARTITION)/pnr/3_place.png $(CLUSTER)/pnr/3_place.png
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)/cabac_partition $(BUILD)/cabac_cluster $(BUILD)/checks $(BUILD)/signoff $(BUILD)/model

@@ -1,0 +1,214 @@
+# swap each plain flop for its scan twin, scan input and enable tied off until stitching
+proc scan_swap {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_master [$db findMaster SDFHx1_ASAP7_75t_R]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} $name -> vt]} continue
+        set connections {}
+        foreach pin {CLK D QN} {
+            lappend connections $pin [[$inst findITerm $pin] getNet]
+        }
+        set location [$inst getLocation]
+        set inst_name [$inst getName]
+        odb::dbInst_destroy $inst
+        set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_$vt] $inst_name]
+        foreach {pin net} $connections {
+            if {$net ne "NULL"} {
+                [$scan_inst findITerm $pin] connect $net
+            }
+        }
+        $scan_inst setLocation {*}$location
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped"
+    return $swapped
+}
+
+# stitch by location: the flops are ordered along a serpentine through narrow vertical
+# strips, and the order is cut into chains of equal length, so neighbours in a chain are
+# neighbours on the die
+proc scan_stitch {chain_count scan_in_pattern scan_out_pattern enable_port} {
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $enable_port] getNet]
+    set die [$block getDieArea]
+    set strip_count [expr {4 * $chain_count}]
+    set strip_width [expr {double([$die xMax] - [$die xMin]) / $strip_count}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        [$inst findITerm SE] connect $enable_net
+        lassign [$inst getLocation] x y
+        set strip [expr {min($strip_count - 1, int(($x - [$die xMin]) / $strip_width))}]
+        set key [expr {$strip % 2 ? -$y : $y}]
+        lappend flops [list $inst $strip $key]
+    }
+    set flops [lsort -integer -index 2 $flops]
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $total / $chain_count}]
+        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        set scan_in [$block findBTerm [format $scan_in_pattern $chain]]
+        set scan_out [$block findBTerm [format $scan_out_pattern $chain]]
+        set previous [$scan_in getNet]
+        foreach flop [lrange $flops $first $last] {
+            set inst [lindex $flop 0]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # the RTL ties the scan outputs low: the chain's end replaces the tie
+        set old_net [$scan_out getNet]
+        if {$old_net ne "NULL"} {
+            $scan_out disconnect
+            foreach iterm [$old_net getITerms] {
+                set tie [$iterm getInst]
+                if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+            if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+                odb::dbNet_destroy $old_net
+            }
+        }
+        $scan_out connect $previous
+        puts "scan: chain $chain holds [expr {$last - $first + 1}] flops"
+    }
+}
+
+# cluster chains: chain c (0 to 15) runs through half of the top's core flops nearest to
+# partition c/2 and then through four of that partition's chains; the last chain holds
+# the register port's flops alone
+proc scan_stitch_cluster {partition_chain_lengths} {
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm scan_en] getNet]
+    set register_clock_net [[$block findBTerm reg_clk] getNet]
+    set die [$block getDieArea]
+    set strip_count 64
+    set strip_width [expr {double([$die xMax] - [$die xMin]) / $strip_count}]
+    set core_flops {}
+    set register_flops {}
+    set partition_of {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "cabac_partition"} {
+            regexp {\[([0-7])\\?\]} [$inst getName] -> index
+            dict set partition_of $index $inst
+            continue
+        }
+        if {![string match SDFH* $master]} continue
+        [$inst findITerm SE] connect $enable_net
+        lassign [$inst getLocation] x y
+        set strip [expr {min($strip_count - 1, int(($x - [$die xMin]) / $strip_width))}]
+        set key [expr {$strip % 2 ? -$y : $y}]
+        set entry [list $inst $strip $key]
+        if {[[$inst findITerm CLK] getNet] eq $register_clock_net} {
+            lappend register_flops $entry
+        } else {
+            lappend core_flops $entry
+        }
+    }
+    set core_flops [lsort -integer -index 1 [lsort -integer -index 2 $core_flops]]
+    set centres {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        set box [[dict get $partition_of $index] getBBox]
+        dict set centres $index [list [$box xCenter] [$box yCenter]]
+    }
+    set groups {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        dict set groups $index {}
+    }
+    foreach entry $core_flops {
+        lassign [[lindex $entry 0] getLocation] x y
+        set nearest 0
+        set best -1
+        dict for {index centre} $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+        dict lappend groups $nearest $entry
+    }
+    set shares {}
+    dict for {index members} $groups {
+        set half [expr {[llength $members] / 2}]
+        foreach share [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
+            # start each share at its end nearer to the scan pins on the west edge
+            if {[llength $share] > 1 && [lindex [[lindex $share end 0] getLocation] 0] < [lindex [[lindex $share 0 0] getLocation] 0]} {
+                set share [lreverse $share]
+            }
+            lappend shares $share
+        }
+    }
+    set register_flops [lsort -integer -index 1 [lsort -integer -index 2 $register_flops]]
+
+    # a chain ends on no synchronizer's first stage
+    for {set index [expr {[llength $register_flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *meta* [[lindex $register_flops $index 0] getName]]} break
+    }
+    if {$index >= 0} {
+        set register_flops [concat [lreplace $register_flops $index $index] [list [lindex $register_flops $index]]]
+    }
+
+    for {set chain 0} {$chain < 17} {incr chain} {
+        if {$chain < 16} {
+            set members [lindex $shares $chain]
+        } else {
+            set members $register_flops
+        }
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        foreach member $members {
+            set inst [lindex $member 0]
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        set length [llength $members]
+        if {$chain < 16} {
+            set partition [dict get $partition_of [expr {$chain / 2}]]
+            for {set segment 0} {$segment < 4} {incr segment} {
+                set inner [expr {4 * ($chain % 2) + $segment}]
+                set scan_input [$partition findITerm "scan_in\[$inner\]"]
+                $scan_input disconnect
+                $scan_input connect $previous
+                set scan_output [$partition findITerm "scan_out\[$inner\]"]
+                set previous [$scan_output getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "scan_net_[$partition getName]_$inner"]
+                    $scan_output connect $previous
+                }
+                incr length [lindex $partition_chain_lengths $inner]
+            }
+        }
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set old_net [$scan_out getNet]
+        if {$old_net ne "NULL"} {
+            $scan_out disconnect
+            foreach iterm [$old_net getITerms] {
+                set tie [$iterm getInst]
+                if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+                    odb::dbInst_destroy $tie
+                }
+            }
+            if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+                odb::dbNet_destroy $old_net
+            }
+        }
+        $scan_out connect $previous
+        puts "scan: chain $chain holds $length flops"
+    }
+
+}
