@@ -1,0 +1,44 @@
+include = "signoff/cabac_partition.limits.toml"
+design = "designs/cabac_partition.json"
+
+[files]
+synth = "build/cabac_partition/synth/synth.v"
+def = "build/cabac_partition/pnr/6_final.def"
+gds = "build/cabac_partition/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cabac_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cabac_partition.shift.sdc"]
+
+# the partition's own port budgets, derived in the plan from the top's wiring
+[[timing.port]]
+name = ["syn_*", "rate_req_*", "rate_rsp_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["syn_ready", "rate_req_ready", "rate_rsp_valid", "rate_rsp_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
