@@ -128,8 +128,10 @@ cluster-place: $(CLUSTER)/pnr/3_place.odb
 ir-grid: $(CLUSTER)/pnr/ir_grid.txt
 
 # pictures of the placed levels
+$(PARTITION)/pnr/3_place.png: PICTURE_RESOLUTION = 0.15
+$(CLUSTER)/pnr/3_place.png: PICTURE_RESOLUTION = 0.5
 %/3_place.png: %/3_place.odb flow/picture.tcl
-	DEF=$*/3_place.def PICTURE=$@ PICTURE_LAYERS="M5 M6" PICTURE_RESOLUTION=0.1 \
+	DEF=$*/3_place.def PICTURE=$@ PICTURE_LAYERS="M5 M6" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) $(PICTURE_RUN) flow/picture.tcl > $*/picture.log 2>&1
 pictures: $(PARTITION)/pnr/3_place.png $(CLUSTER)/pnr/3_place.png
 
@@ -137,3 +139,44 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)/cabac_partition $(BUILD)/cabac_cluster $(BUILD)/checks $(BUILD)/signoff $(BUILD)/model
+
+# checks of the placed levels: constraints, macros, supplies, floorplan and scan targets
+PLACED_CHECK = FLOW_LOG=$(abspath $(1)/pnr/3_place.log) $(LAYOUT_RUN) checks/placed.tcl > $(1)/pnr/placed_check.log 2>&1 \
+	|| (grep -E "^FAIL|Error" $(1)/pnr/placed_check.log; exit 1)
+FLOORPLAN_CHECK = BLOCK=$(2) DEF=$(abspath $(1)) EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) \
+	PARTITION_CHAIN_LENGTHS="$$(sed -n 's/^scan: chain [0-9]* holds \([0-9]*\) flops/\1/p' $(PARTITION)/pnr/3_place.log)" \
+	$(PICTURE_RUN) checks/floorplan.tcl
+floorplan-check: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/pnr/3_place.odb
+	$(PARTITION_LAYOUT) $(call PLACED_CHECK,$(PARTITION))
+	@grep "placed:" $(PARTITION)/pnr/placed_check.log
+	$(CLUSTER_LAYOUT) $(call PLACED_CHECK,$(CLUSTER))
+	@grep "placed:" $(CLUSTER)/pnr/placed_check.log
+	$(call FLOORPLAN_CHECK,$(PARTITION)/pnr/3_place.def,cabac_partition) > $(PARTITION)/pnr/floorplan_check.log 2>&1 \
+		|| (grep -E "^FAIL|Error" $(PARTITION)/pnr/floorplan_check.log; exit 1)
+	@grep "floorplan:" $(PARTITION)/pnr/floorplan_check.log
+	$(call FLOORPLAN_CHECK,$(CLUSTER)/pnr/3_place.def,cabac_cluster) > $(CLUSTER)/pnr/floorplan_check.log 2>&1 \
+		|| (grep -E "^FAIL|Error" $(CLUSTER)/pnr/floorplan_check.log; exit 1)
+	@grep "floorplan:" $(CLUSTER)/pnr/floorplan_check.log
+	@# the check must fail on a bad input: the bin queue turned to face the west edge
+	sed '/ fakeregfile_128x64 /s/ FN ;/ N ;/' $(PARTITION)/pnr/3_place.def > $(PARTITION)/pnr/turned_macro.def
+	@if $(call FLOORPLAN_CHECK,$(PARTITION)/pnr/turned_macro.def,cabac_partition) > $(PARTITION)/pnr/floorplan_bad.log 2>&1; then \
+		echo "floorplan check passed a turned macro"; exit 1; fi
+	@grep "^FAIL: macro" $(PARTITION)/pnr/floorplan_bad.log
+
+# equivalence of the placed partition with its RTL, scan held off
+equiv: $(PARTITION)/pnr/3_place.odb
+	HINTS=$(PARTITION)/synth/stages tools/equiv.sh cabac_partition rtl/cabac_partition.f \
+		$(PARTITION)/pnr/3_place.v $(BUILD)/equiv/cabac_partition LANES=$(LANES)
+
+# the sign-off command's early checks of both levels: constraints and taps before routing
+early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth/synth.v
+	signoff run signoff/cabac_partition.toml --early $(PARTITION)/pnr/3_place.def --out $(BUILD)/signoff/early_partition
+	signoff run signoff/cabac_cluster.toml --early $(CLUSTER)/synth/synth.v --out $(BUILD)/signoff/early_cluster
+
+# the sign-off command's function checks of both levels
+SIGNOFF_FUNCTION ?= lock,design,bench
+bench:
+	signoff run signoff/cabac_partition.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_partition
+	signoff run signoff/cabac_cluster.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_cluster
+
+ci: bench place views cluster-synth cluster-place floorplan-check early xcheck-partition xcheck-cluster equiv

@@ -1,5 +1,5 @@
-# floorplan and scan targets of a placed level: openroad -exit checks/floorplan.tcl
-# with BLOCK, DEF and the LEF views in the environment
+# floorplan and scan targets of a placed level, in OpenROAD with BLOCK, DEF and the LEF views
+# in the environment
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -133,18 +133,20 @@ if {$::env(BLOCK) eq "cabac_partition"} {
     set keep_out {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[$box yMin] == [$die yMin] && abs([um [$box dx]] - 60) < 0.01 && abs([um [$box dy]] - 40) < 0.01} {
+        if {[$box yMin] == [$die yMin] && abs([um [$box getDX]] - 60) < 0.01 && abs([um [$box getDY]] - 40) < 0.01} {
             lappend keep_out [[$box getTechLayer] getName]
-            set pll $box
+            set pll [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     judge keep_out_layers [expr {[llength [lsort -unique $keep_out]] == 9}] "[lsort -unique $keep_out]"
     if {[info exists pll]} {
-        judge keep_out_centred [expr {abs([$pll xCenter] - [$die xCenter]) <= 54}] "centre [um [$pll xCenter]] of [um [$die xCenter]]"
+        lassign $pll pll_left pll_bottom pll_right pll_top
+        set pll_centre [expr {($pll_left + $pll_right) / 2}]
+        judge keep_out_centred [expr {abs($pll_centre - [$die xCenter]) <= 54}] "centre [um $pll_centre] of [um [$die xCenter]]"
         set inside 0
         foreach inst [$block getInsts] {
             set box [$inst getBBox]
-            if {[$box xMax] > [$pll xMin] && [$box xMin] < [$pll xMax] && [$box yMin] < [$pll yMax]} {
+            if {[$box xMax] > $pll_left && [$box xMin] < $pll_right && [$box yMin] < $pll_top} {
                 incr inside
             }
         }
@@ -179,6 +181,10 @@ if {$::env(BLOCK) eq "cabac_partition"} {
 # scan chains: as many as the scan port pairs, each traced from its input to its output,
 # through buffers and through the partitions' own chains
 set lengths {}
+set partition_chain 0
+if {[info exists ::env(PARTITION_CHAIN_LENGTHS)]} {
+    set partition_chain [expr {[tcl::mathop::+ {*}$::env(PARTITION_CHAIN_LENGTHS)] / [llength $::env(PARTITION_CHAIN_LENGTHS)]}]
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -189,7 +195,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set next ""
         set next_net ""
         set frontier [list $net]
-        for {set depth 0} {$depth < 6 && $next eq "" && $next_net eq "" && [llength $frontier]} {incr depth} {
+        for {set depth 0} {$depth < 24 && $next eq "" && $next_net eq "" && [llength $frontier]} {incr depth} {
             set buffered {}
             foreach candidate $frontier {
                 foreach iterm [$candidate getITerms] {
@@ -231,9 +237,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set expected_segments [expr {$::env(BLOCK) eq "cabac_cluster" && $chain < 16 ? 4 : 0}]
     judge chain_$chain [expr {$ended && $length + $segments > 0 && $segments == $expected_segments}] \
         "$length flops and $segments partition chains"
-    lappend lengths $length
+    if {$chain < 16} {
+        lappend lengths [expr {$length + $segments * $partition_chain}]
+    }
 }
-if {$::env(BLOCK) eq "cabac_partition"} {
+if {$::env(BLOCK) eq "cabac_partition" || $partition_chain > 0} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     judge chain_balance [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] "$shortest to $longest flops"

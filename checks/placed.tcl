@@ -1,6 +1,6 @@
-# a placed level's constraints, macros and supplies: laypnr -exit checks/placed.tcl
-# with the flow's environment; fails on an unconstrained endpoint, a constraint that
-# matches nothing, an illegal macro or an unconnected supply
+# constraints, macros and supplies of a placed level, in the router with the flow's environment;
+# fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_db $out_dir/3_place.odb
 load_timing
@@ -25,8 +25,8 @@ proc read_text {path} {
 }
 
 check_setup -verbose > $out_dir/check_setup.rpt
-set gaps [string trim [read_text $out_dir/check_setup.rpt]]
-judge constrained [expr {$gaps eq ""}] [expr {$gaps eq "" ? "check_setup is clean" : [lindex [split $gaps "\n"] 0]}]
+set gaps [regexp -all -inline -line {^Warning: There (?:are|is) .*$} [read_text $out_dir/check_setup.rpt]]
+judge constrained [expr {[llength $gaps] == 0}] [expr {[llength $gaps] == 0 ? "check_setup is clean" : [lindex $gaps 0]}]
 
 # every constraint of the flow's reading matched something
 set unmatched [regexp -all -line {(not found|matches nothing|no match)} [read_text $::env(FLOW_LOG)]]

@@ -28,8 +28,8 @@ Levels, clocks and modes
    * - Item
      - Value
    * - Partition
-     - ``cabac_partition``, about 27,000 cells and 5 SRAM macros, placed 8
-       times
+     - ``cabac_partition``, 33,381 cells with ``LANES`` at 2 (planned about
+       27,000) and 5 SRAM macros, placed 8 times
    * - Top
      - ``cabac_cluster``, about 10,000 cells of its own, 40 macros in all
    * - Core clock ``clk``
@@ -45,7 +45,7 @@ Levels, clocks and modes
    * - Vt mix
      - SLVT at most 35% of the cells of each level
    * - ``LANES``
-     - rate-estimator lanes per partition, 4 planned, 2 to 6 allowed
+     - rate-estimator lanes per partition, 4 planned, 2 to 6 allowed, set to 2
 
 The partition has one clock and one reset. The top has two clock domains, and
 the only crossings between them are in the register port, through two-flop
@@ -263,6 +263,20 @@ All 340 signal pins sit on the south edge, which faces the spine, on M5 at a
 west to east: ``snap_in_*``, ``syn_*``, ``clk`` and ``rst_n``, ``bist_*`` and
 ``scan_*``, ``rate_*``, ``sub_*``, ``snap_out_*`` and ``sts_*``. Signals route
 up to M6.
+
+Sizes after the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial synthesis at the slow corner gave 33,381 cells with two lanes,
+37,252 with four and 41,371 with six, about 1,900 cells a lane. Two lanes come
+nearest the planned 27,000, so ``LANES`` is 2 and the partition's planned size
+is corrected to about 33,000 cells. The context array's read multiplexers and
+the binarizer hold most of the difference. At 53% utilization the core is
+then 104.0 x 104.2 um and the partition 106.2 x 106.4 um, and the top with the
+same spine, channels of 10.8 um and strips is 520.0 x 259.7 um (0.135 mm2).
+The derivations below keep the planning side of 95 um; the flow computes every
+outline from the netlist, and the README's results table gives the figures of
+the last run.
 
 Top
 ~~~

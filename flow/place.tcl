@@ -17,6 +17,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 report_worst_slack -max > $out_dir/3_place_wns.rpt

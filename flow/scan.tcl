@@ -126,18 +126,31 @@ proc scan_stitch_cluster {partition_chain_lengths} {
     foreach index {0 1 2 3 4 5 6 7} {
         dict set groups $index {}
     }
+    # each partition takes its nearest flops up to an equal share, so the chains stay
+    # within a few flops of one another
+    set capacity [expr {([llength $core_flops] + 7) / 8}]
+    set ranked {}
     foreach entry $core_flops {
         lassign [[lindex $entry 0] getLocation] x y
-        set nearest 0
-        set best -1
+        set distances {}
         dict for {index centre} $centres {
-            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-            if {$best < 0 || $distance < $best} {
-                set best $distance
-                set nearest $index
+            lappend distances [list $index [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
+        }
+        set distances [lsort -integer -index 1 $distances]
+        lappend ranked [list $entry $distances [lindex $distances 0 1]]
+    }
+    foreach item [lsort -integer -index 2 $ranked] {
+        lassign $item entry distances
+        foreach choice $distances {
+            set index [lindex $choice 0]
+            if {[llength [dict get $groups $index]] < $capacity} {
+                dict lappend groups $index $entry
+                break
             }
         }
-        dict lappend groups $nearest $entry
+    }
+    dict for {index members} $groups {
+        dict set groups $index [lsort -integer -index 1 [lsort -integer -index 2 $members]]
     }
     set shares {}
     dict for {index members} $groups {

@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 and M8 near their widest, several straps of each rail under every bump; M7 down to
 # the partitions' M6 straps and to the top's own M5 and M6 straps over its rows
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
