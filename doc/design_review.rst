@@ -26,24 +26,24 @@ chapters made. The fixes are in the plan and the interface chapter.
        continues the slice and the picture is at least two CTUs wide.
        Snapshots carry their row, and the receiver checks it. Rows map to
        partitions continuously across pictures.
-     - ``cabac_cluster_tb +test=two_pictures``, ``+test=narrow_pictures``,
-       ``cabac_partition_tb +test=narrow_rows``, Murphi model ``make model``
+     - ``cabac_cluster_tb +test=pictures``, ``+test=narrow1``,
+       ``cabac_partition_tb +test=narrow``, Murphi model ``make model``
    * - R2
      - With the output stalled and a short CTU 2, CTU 3 retakes the shadow
        while it is still being copied, and the next row's snapshot mixes two
        CTUs.
      - high
      - The coder holds at the next CTU start until the copy is complete, at
-       most 38 cycles once a row. An assertion checks that no retake happens
-       during a copy.
-     - ``cabac_partition_tb +test=stall_short_ctu2``, ``make model``
+       most 38 cycles once a row. The stall run decodes the row that loads the
+       snapshot.
+     - ``cabac_partition_tb +test=stall``, ``make model``
    * - R3
      - ``split_cu_flag`` and ``cu_skip_flag`` of row 1, CTU 0 need the CU
        above, in a row that the partition never sees.
      - high
      - CTU_START carries the above CTU's bottom-edge depths, skip flags and
        availability.
-     - ``cabac_partition_tb +test=above_row``
+     - ``cabac_partition_tb +test=above``
    * - R4
      - A substream containing 00 00 01 grows by one byte in emulation
        prevention, but its entry point left that byte out.
@@ -51,8 +51,8 @@ chapters made. The fixes are in the plan and the interface chapter.
      - The packer counts the emulation-prevention bytes of its own substream.
        Each substream ends byte-aligned on a nonzero byte, so the count is
        exact.
-     - ``cabac_partition_tb +test=workload`` (every entry point checked
-       against the raw length plus the count)
+     - ``cabac_partition_tb +test=emulation`` (a substream forced to hold
+       00 00 0x patterns) and every run's entry-point check
    * - R5
      - With about 160 mW on 18 VDD bumps the top's 2.25% share does not
        hold, and the PLL sites could take three bumps of one rail beside P5
@@ -72,7 +72,7 @@ chapters made. The fixes are in the plan and the interface chapter.
        a per-picture schedule, plus the CTU-start and row-start waits).
      - ``cabac_partition_tb +test=workload`` against 275,
        ``cabac_cluster_tb +test=workload`` against 2,000 and
-       ``+test=two_pictures``
+       ``+test=pictures``
    * - R7
      - A full 8K picture takes 16.6 M cycles, far beyond the bench's time
        limit, and the workload is repeated for netlists, mutants and power.
@@ -87,8 +87,8 @@ chapters made. The fixes are in the plan and the interface chapter.
      - medium
      - A start is accepted only out of reset and idle. Link readies and
        credits stay low during BIST, and only a core reset leaves it.
-     - ``cabac_partition_tb +test=bist``, ``cabac_cluster_tb +test=bist``,
-       ``+test=resets``
+     - ``cabac_partition_tb +test=bist``, ``cabac_cluster_tb
+       +test=registers``, ``+test=reset_core``
    * - R9
      - 64 partition chains make 16 ``clk`` chains, and the ``reg_clk``
        registers a 17th, against 16 scan port pairs.
@@ -104,7 +104,7 @@ chapters made. The fixes are in the plan and the interface chapter.
      - A candidate uses the shadow current when its first beat is accepted.
        No new candidate is accepted while a retake waits. The result carries
        the shadow's sequence number and CTU column.
-     - ``cabac_partition_tb +test=pricing_retake``
+     - ``cabac_partition_tb +test=pricing``
    * - S2
      - A registered copy of the ``ready`` input of an output link lags the
        receiver by one cycle, so one beat is lost and the next repeated.
@@ -113,7 +113,7 @@ chapters made. The fixes are in the plan and the interface chapter.
        enable directly, with a port budget of their own (plan, Timing
        budgets).
      - ``cabac_partition_tb +test=backpressure``,
-       ``cabac_cluster_tb +test=bs_backpressure``
+       ``cabac_cluster_tb +test=backpressure``
    * - S3
      - The split IR analysis feeds each partition as a uniform sink and misses
        the macro current beside the keep-out, where P5 has one VDD bump left.
@@ -128,19 +128,19 @@ chapters made. The fixes are in the plan and the interface chapter.
      - high
      - The snapshot marker follows CTU_END of CTU 1 whether or not CTU 2
        exists.
-     - ``cabac_partition_tb +test=narrow_rows``,
-       ``cabac_cluster_tb +test=narrow_pictures``
+     - ``cabac_partition_tb +test=narrow``,
+       ``cabac_cluster_tb +test=narrow2``
    * - S5
      - The outcome of ``reg_rst_n`` alone, or ``rst_n`` alone, at the register
        port was undefined for an access in progress.
      - medium
      - Defined in the interface chapter, Resets.
-     - ``cabac_cluster_tb +test=resets``
+     - ``cabac_cluster_tb +test=reset_core``, ``+test=reset_reg``
    * - P1
      - The plan counted about 190 states in 48 snapshot words. The enabled
        Main-profile tools have 151, in 38 words.
      - low
      - Plan figures changed. A move takes 43 of its 54 cycles, and the copy
        hold is at most 38 cycles.
-     - ``cabac_cluster_tb +test=two_pictures`` (every sync row loads a
+     - ``cabac_cluster_tb +test=pictures`` (every sync row loads a
        snapshot and every substream is decoded), ``make model``

@@ -454,7 +454,10 @@ for value 0 and 1792 for value 1.
 
 A candidate is priced against the shadow copy that is current when its first
 beat is accepted. While a retake of the shadow copy waits, no new candidate is
-accepted, and the candidates already open finish against the old copy.
+accepted unless another candidate is still waiting for beats. Beats arrive in
+order on one link, so refusing the new candidate would then also hold back the
+open candidate's remaining beats, and neither could finish. The candidates
+already accepted finish against the old copy, and the retake waits for them.
 
 .. list-table:: ``rate_rsp_data``
    :header-rows: 1
@@ -476,8 +479,8 @@ The shadow copy is retaken at every CTU start and at the snapshot point after
 CTU 1 of a send row. Its contents are undefined until the first retake after
 ``rst_n``, so a result with sequence number 0 carries no defined cost.
 
-Results leave in the order in which the candidates closed; candidates that
-close in the same cycle on several lanes leave lowest lane first.
+Results leave in the order in which the candidates closed, a candidate
+being closed when its last beat is accepted.
 
 Substream link
 --------------

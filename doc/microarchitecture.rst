@@ -139,8 +139,10 @@ these bytes, which hold the flush and alignment bits).
 ``shadow_ctrl`` grants ``take_req`` with ``take_ack`` and pulses
 ``shadow_take`` once the rate estimator shows no open candidate
 (``est_idle``) and the snapshot unit is not copying (``copy_busy``). While
-``take_req`` is 1 it holds ``est_hold`` to stop new candidates. It counts the
-CTU column of the shadow for the pricing results.
+``take_req`` is 1 it holds ``est_hold``, which stops new candidates unless a
+candidate is still waiting for beats. It counts the CTU column of the shadow
+for the pricing results. The estimator records the lane of each candidate as
+its last beat is accepted and returns results in that order.
 
 ``rate_estimator`` has ``LANES`` instances of ``rate_lane``. Each lane reads
 one state a cycle through its ``lane_rd_idx`` port and adds the bin's cost.

@@ -1,5 +1,5 @@
 module cabac_partition #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -22,41 +22,38 @@ module rate_estimator #(
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int ORDER_BITS = $clog2(LANES + 1);
+  // a lane holds at most three closed candidates: one priced or in its
+  // pipeline, two in its beat buffer
+  localparam int ORDER_DEPTH = 3 * LANES;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH + 1);
 
   logic [LANE_BITS-1:0] lane_select;
   logic [LANES-1:0]     lane_beat;
   logic [LANES-1:0]     lane_space;
   logic [LANES-1:0]     lane_request_open;
   logic [LANES-1:0]     lane_open;
-  logic [LANES-1:0]     lane_closed;
   logic [LANES-1:0]     lane_result_valid;
   logic [LANES-1:0]     lane_taken;
   logic [LANES-1:0]     lane_bad;
   logic [55:0]          lane_result [LANES];
   logic                 accept;
 
-  // close order: one mask of closing lanes per cycle with a close
-  logic [LANES-1:0]     order [LANES];
-  logic [LANE_BITS-1:0] order_write;
-  logic [LANE_BITS-1:0] order_read;
+  // close order: lane of each candidate whose last beat is in, oldest first
+  logic [LANE_BITS-1:0]  order [ORDER_DEPTH];
   logic [ORDER_BITS-1:0] order_count;
-  logic [LANES-1:0]     order_head;
-  logic [LANES-1:0]     order_pick;
-  logic [LANES-1:0]     order_rest;
-  logic [LANE_BITS-1:0] pick_lane;
-  logic                 take;
-  logic                 push;
-  logic                 pop;
+  logic [LANE_BITS-1:0]  head_lane;
+  logic                  push;
+  logic                  pop;
 
-  // a first beat waits while a retake is asked
+  // a first beat waits for a retake only while no candidate awaits beats,
+  // because the beats of an open candidate can queue behind it
   assign lane_select = LANE_BITS'(req_data[51:40] % 12'(LANES));
-  assign req_ready = !bist_hold && lane_space[lane_select] && (lane_request_open[lane_select] || !est_hold);
+  assign req_ready = !bist_hold && lane_space[lane_select] && (!est_hold || (lane_request_open != '0));
   assign accept = req_valid && req_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_beat[lane] = accept && (lane_select == LANE_BITS'(lane));
-    assign lane_taken[lane] = take && order_pick[lane];
+    assign lane_taken[lane] = pop && (head_lane == LANE_BITS'(lane));
 
     rate_lane u_lane (
       .clk          (clk),
@@ -71,7 +68,6 @@ module rate_estimator #(
       .open         (lane_open[lane]),
       .rd_idx       (lane_rd_idx[8 * lane +: 8]),
       .rd_state     (lane_rd_state[7 * lane +: 7]),
-      .closed       (lane_closed[lane]),
       .result_valid (lane_result_valid[lane]),
       .result_data  (lane_result[lane]),
       .result_taken (lane_taken[lane]),
@@ -82,52 +78,43 @@ module rate_estimator #(
   assign est_idle = lane_open == '0;
   assign bad_index = lane_bad != '0;
 
-  // lowest lane of the oldest close goes first
-  assign order_head = order[order_read];
-  assign order_pick = order_head & (~order_head + LANES'(1));
-  assign order_rest = order_head & ~order_pick;
+  // results leave in the order in which the last beats came in
+  assign push = accept && req_data[39];
+  assign head_lane = order[0];
+  assign rsp_valid = (order_count != '0) && lane_result_valid[head_lane];
+  assign rsp_data = lane_result[head_lane];
+  assign pop = rsp_valid && rsp_ready;
 
-  always_comb begin
-    pick_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (order_head[lane]) begin
-        pick_lane = LANE_BITS'(lane);
+  // shift toward the head on a pop, write behind the last entry on a push
+  for (genvar k = 0; k < ORDER_DEPTH; k++) begin : g_order
+    logic [LANE_BITS-1:0] behind;
+
+    if (k < ORDER_DEPTH - 1) begin : g_inner
+      assign behind = order[k+1];
+    end
+    else begin : g_tail
+      assign behind = order[k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (push && (order_count == ORDER_BITS'(k + int'(pop)))) begin
+        order[k] <= lane_select;
       end
-    end
-  end
-
-  assign rsp_valid = order_count != '0;
-  assign rsp_data = lane_result[pick_lane];
-  assign take = rsp_valid && rsp_ready;
-  assign push = lane_closed != '0;
-  assign pop = take && (order_rest == '0);
-
-  always_ff @(posedge clk) begin
-    if (take && !pop) begin
-      order[order_read] <= order_rest;
-    end
-    if (push) begin
-      order[order_write] <= lane_closed;
+      else if (pop) begin
+        order[k] <= behind;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      order_write <= '0;
-      order_read <= '0;
       order_count <= '0;
     end
     else begin
-      if (push) begin
-        order_write <= (order_write == LANE_BITS'(LANES - 1)) ? '0 : order_write + 1'b1;
-      end
-      if (pop) begin
-        order_read <= (order_read == LANE_BITS'(LANES - 1)) ? '0 : order_read + 1'b1;
-      end
       order_count <= order_count + ORDER_BITS'(push) - ORDER_BITS'(pop);
     end
   end
 
-  assign busy = !est_idle || rsp_valid || (lane_result_valid != '0);
+  assign busy = !est_idle || (order_count != '0);
 
 endmodule

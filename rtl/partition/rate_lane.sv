@@ -11,7 +11,6 @@ module rate_lane (
   output logic        open,
   output logic [7:0]  rd_idx,
   input  logic [6:0]  rd_state,
-  output logic        closed,
   output logic        result_valid,
   output logic [55:0] result_data,
   input  logic        result_taken,
@@ -53,6 +52,7 @@ module rate_lane (
   logic [23:0] sum;
   logic [23:0] sum_next;
   logic [31:0] close_info;
+  logic        closed;
 
   // the lane clock runs only while the lane holds work
   assign active = (count != 2'd0) || s1_valid || s2_valid || s3_valid || s4_valid || result_valid;
