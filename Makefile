@@ -64,6 +64,28 @@ $(PARTITION)/pnr/3_place.odb: $(PARTITION)/place.inputs
 	$(PARTITION_LAYOUT) $(LAYOUT_RUN) flow/place.tcl > $(dir $@)3_place.log 2>&1 || (tail -20 $(dir $@)3_place.log; exit 1)
 	@cat $(dir $@)3_place_wns.rpt $(dir $@)3_place_tns.rpt
 
+# partition: clock tree, then routing
+$(PARTITION)/cts.inputs: $(PARTITION)/pnr/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) $(PARTITION_SDC) FORCE
+	$(stamp)
+
+$(PARTITION)/pnr/4_cts.odb: $(PARTITION)/cts.inputs
+	$(PARTITION_LAYOUT) CTS_MAX_SKEW=30 $(LAYOUT_RUN) flow/cts.tcl > $(dir $@)4_cts.log 2>&1 || (tail -20 $(dir $@)4_cts.log; exit 1)
+	@cat $(dir $@)4_cts_wns.rpt
+
+$(PARTITION)/route.inputs: $(PARTITION)/pnr/4_cts.odb flow/route.tcl FORCE
+	$(stamp)
+
+$(PARTITION)/pnr/5_route.odb: $(PARTITION)/route.inputs
+	$(PARTITION_LAYOUT) $(LAYOUT_RUN) flow/route.tcl > $(dir $@)5_route.log 2>&1 || (tail -20 $(dir $@)5_route.log; exit 1)
+	@cat $(dir $@)6_final_wns.rpt
+
+$(PARTITION)/pnr/6_final.gds: $(PARTITION)/pnr/5_route.odb flow/gds.tcl
+	$(PARTITION_LAYOUT) $(LAYOUT_RUN) flow/gds.tcl > $(dir $@)6_gds.log 2>&1 || (tail -20 $(dir $@)6_gds.log; exit 1)
+
+cts: $(PARTITION)/pnr/4_cts.odb
+route: $(PARTITION)/pnr/5_route.odb
+gds: $(PARTITION)/pnr/6_final.gds
+
 # partition: abstract and timing views of the placed partition, one corner a session
 $(VIEWS)/cabac_partition_%.lib: $(PARTITION)/pnr/3_place.odb flow/views.tcl $(PARTITION_SDC)
 	@mkdir -p $(dir $@)
@@ -118,6 +140,29 @@ $(CLUSTER)/place.inputs: $(CLUSTER)/pnr/2_floorplan.odb $(PARTITION)/pnr/3_place
 $(CLUSTER)/pnr/3_place.odb: $(CLUSTER)/place.inputs
 	$(CLUSTER_LAYOUT) $(LAYOUT_RUN) flow/place.tcl > $(dir $@)3_place.log 2>&1 || (tail -20 $(dir $@)3_place.log; exit 1)
 	@cat $(dir $@)3_place_wns.rpt $(dir $@)3_place_tns.rpt
+
+# cluster: clock tree, routing and GDS on the placed partitions' abstracts
+$(CLUSTER)/cts.inputs: $(CLUSTER)/pnr/3_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) $(CLUSTER_SDC) FORCE
+	$(stamp)
+
+$(CLUSTER)/pnr/4_cts.odb: $(CLUSTER)/cts.inputs
+	$(CLUSTER_LAYOUT) CTS_MAX_SKEW=40 $(LAYOUT_RUN) flow/cts.tcl > $(dir $@)4_cts.log 2>&1 || (tail -20 $(dir $@)4_cts.log; exit 1)
+	@cat $(dir $@)4_cts_wns.rpt
+
+$(CLUSTER)/route.inputs: $(CLUSTER)/pnr/4_cts.odb flow/route.tcl FORCE
+	$(stamp)
+
+$(CLUSTER)/pnr/5_route.odb: $(CLUSTER)/route.inputs
+	$(CLUSTER_LAYOUT) $(LAYOUT_RUN) flow/route.tcl > $(dir $@)5_route.log 2>&1 || (tail -20 $(dir $@)5_route.log; exit 1)
+	@cat $(dir $@)6_final_wns.rpt
+
+$(CLUSTER)/pnr/6_final.gds: $(CLUSTER)/pnr/5_route.odb $(PARTITION)/pnr/6_final.gds flow/gds.tcl
+	$(CLUSTER_LAYOUT) EXTRA_GDS=$(abspath $(PARTITION)/pnr/6_final.gds) $(LAYOUT_RUN) flow/gds.tcl \
+		> $(dir $@)6_gds.log 2>&1 || (tail -20 $(dir $@)6_gds.log; exit 1)
+
+cluster-cts: $(CLUSTER)/pnr/4_cts.odb
+cluster-route: $(CLUSTER)/pnr/5_route.odb
+cluster-gds: $(CLUSTER)/pnr/6_final.gds
 
 synth: $(PARTITION)/synth/synth.v
 floorplan: $(PARTITION)/pnr/2_floorplan.odb

@@ -7,7 +7,7 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 
-# shift mode
+# shift mode holds scan_en at 1
 set_case_analysis 1 [get_ports scan_en]
 
 source $sdc_dir/cabac_cluster_common.sdc

@@ -7,6 +7,7 @@ set_timing_derate -late 1.05
 # drivers and loads at the cluster's pins
 set data_inputs [lsearch -inline -all -not -regexp [all_inputs] {^(clk|reg_clk)$}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
 set_load 4.0 [all_outputs]
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
@@ -25,8 +26,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # resets are asynchronous at the pins and enter their reset synchronizers
 # their paths are bounded to one period of their own clock and have no hold check
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+set_input_delay 50 -clock clk [get_ports rst_n]
+set_input_delay 50 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 1005 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]

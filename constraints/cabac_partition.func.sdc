@@ -27,8 +27,8 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 500 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# scan ports: the tester holds them still in this mode, so they take no outside budget
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# scan ports: the tester holds them still in this mode, so they take a token budget
+set_input_delay {*}$outside -max 50 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 50 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

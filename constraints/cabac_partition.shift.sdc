@@ -6,7 +6,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# shift mode
+# shift mode holds scan_en at 1
 set_case_analysis 1 [get_ports scan_en]
 
 source $sdc_dir/cabac_partition_common.sdc

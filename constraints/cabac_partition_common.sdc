@@ -12,6 +12,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x28 */fake
 set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports clk]]
 if {![info exists ::env(TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 2.0 [all_outputs]
 set_max_transition 320 [current_design]

@@ -76,7 +76,8 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=registers"
+      "+test=registers",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,7 +64,8 @@
       "+test=bist",
       "+test=pricing",
       "+test=errors",
-      "+test=emulation"
+      "+test=emulation",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",

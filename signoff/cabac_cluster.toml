@@ -14,6 +14,37 @@ sdc = ["constraints/cabac_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/cabac_cluster.shift.sdc"]
 
+# ports that the specification gives no budget: the scan ports are held still by the
+# tester outside the shift mode, and the resets are asynchronous with a delay bound
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rst_n", "reg_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.05]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
