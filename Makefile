@@ -86,10 +86,12 @@ cts: $(PARTITION)/pnr/4_cts.odb
 route: $(PARTITION)/pnr/5_route.odb
 gds: $(PARTITION)/pnr/6_final.gds
 
-# partition: abstract and timing views of the placed partition, one corner a session
-$(VIEWS)/cabac_partition_%.lib: $(PARTITION)/pnr/3_place.odb flow/views.tcl $(PARTITION_SDC)
+# partition: abstract and timing views of the routed partition, one corner a session,
+# from constraints without the input drivers
+$(VIEWS)/cabac_partition_%.lib: $(PARTITION)/pnr/5_route.odb flow/views.tcl $(PARTITION_SDC)
 	@mkdir -p $(dir $@)
-	$(PARTITION_LAYOUT) CORNERS=$* VIEW_STAGE=3_place VIEW_DIR=$(abspath $(VIEWS)) TIMING_VIEW=1 \
+	$(PARTITION_LAYOUT) CORNERS=$* VIEW_STAGE=5_route SPEF=$(abspath $(PARTITION)/pnr/6_final.spef) \
+		VIEW_DIR=$(abspath $(VIEWS)) TIMING_VIEW=1 \
 		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
 $(VIEWS)/cabac_partition.lef: $(VIEWS)/cabac_partition_slow.lib
 
@@ -219,7 +221,7 @@ early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth/synth.v
 	signoff run signoff/cabac_cluster.toml --early $(CLUSTER)/synth/synth.v --out $(BUILD)/signoff/early_cluster
 
 # the sign-off command's function checks of both levels
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 bench:
 	signoff run signoff/cabac_partition.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_partition
 	signoff run signoff/cabac_cluster.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function_cluster

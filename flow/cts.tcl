@@ -23,7 +23,7 @@ foreach inst [$block_db getInsts] {
 }
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size 24
+    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size 20 -max_sink_slew 60
 
 foreach iterm $macro_pins {
     lassign [[$iterm getInst] getLocation] x y

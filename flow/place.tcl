@@ -13,6 +13,8 @@ if {$block eq "cabac_cluster"} {
     scan_stitch $::env(SCAN_CHAINS) "scan_in\[%d\]" "scan_out\[%d\]" scan_en
 }
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+# a buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.2
 global_route -congestion_report_file $out_dir/5_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.005
 detailed_placement
@@ -39,6 +40,7 @@ write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
 report_worst_slack -max > $out_dir/6_final_wns.rpt
 report_worst_slack -min >> $out_dir/6_final_wns.rpt
 report_tns >> $out_dir/6_final_wns.rpt

@@ -1,10 +1,13 @@
 include = "signoff/cabac_cluster.limits.toml"
 design = "designs/cabac_cluster.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/cabac_cluster/synth/synth.v"
-def = "build/cabac_cluster/pnr/6_final.def"
-gds = "build/cabac_cluster/pnr/6_final.gds"
+synth = "$build/cabac_cluster/synth/synth.v"
+def = "$build/cabac_cluster/pnr/6_final.def"
+gds = "$build/cabac_cluster/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -59,9 +62,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "cabac_partition"
-lef = "build/cabac_partition/views/cabac_partition.lef"
-gds = "build/cabac_partition/pnr/6_final.gds"
-lib = { slow = "build/cabac_partition/views/cabac_partition_slow.lib", typical = "build/cabac_partition/views/cabac_partition_typical.lib", fast = "build/cabac_partition/views/cabac_partition_fast.lib" }
+lef = "$build/cabac_partition/views/cabac_partition.lef"
+gds = "$build/cabac_partition/pnr/6_final.gds"
+lib = { slow = "$build/cabac_partition/views/cabac_partition_slow.lib", typical = "$build/cabac_partition/views/cabac_partition_typical.lib", fast = "$build/cabac_partition/views/cabac_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

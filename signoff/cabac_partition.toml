@@ -1,10 +1,13 @@
 include = "signoff/cabac_partition.limits.toml"
 design = "designs/cabac_partition.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/cabac_partition/synth/synth.v"
-def = "build/cabac_partition/pnr/6_final.def"
-gds = "build/cabac_partition/pnr/6_final.gds"
+synth = "$build/cabac_partition/synth/synth.v"
+def = "$build/cabac_partition/pnr/6_final.def"
+gds = "$build/cabac_partition/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -71,3 +74,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["rate_req_data[36]", "rate_req_data[37]", "rate_req_data[38]", "rate_req_data[39]", "rate_req_data[40]", "rate_req_data[41]", "rate_req_data[42]", "rate_req_data[43]", "rate_req_data[44]", "rate_req_data[45]", "rate_req_data[46]", "rate_req_data[47]"]
+reason = "bits 47:36 of a pricing beat are reserved and 0, so the partition does not store them"

@@ -14,8 +14,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros: their M4 pins meet the M5 straps
+# macros: M5 straps of their own over them meet their M4 pins and the M6 straps,
+# since the core's straps stop at the macros' halos
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
