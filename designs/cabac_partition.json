@@ -65,7 +65,8 @@
       "+test=pricing",
       "+test=errors",
       "+test=emulation",
-      "+test=ring"
+      "+test=ring",
+      "+test=bist_fault +stuck_macro=fakeram7_64x28,fakeregfile_128x64 +stuck_bit=27 +stuck_value=1"
     ]
   },
   "spec": "doc/interface.rst",

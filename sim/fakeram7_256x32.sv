@@ -16,16 +16,34 @@ module fakeram7_256x32 #(
   output logic [31:0] rd_out
 );
 
-  localparam int FAULT_INDEX = (STUCK_BIT >= 0) ? STUCK_BIT : 0;
-
   logic [31:0] memory [256];
   logic [31:0] stored;
 
-  // stuck-at cell, every word, off unless STUCK_BIT names a bit
+  int stuck_index;
+  logic stuck_value;
+
+  // +stuck_macro=NAME[,NAME...] +stuck_bit=N [+stuck_value=V] puts the
+  // stuck-at cell in at run time, for a bench that cannot set the define
+  initial begin
+    string names;
+    int value;
+    stuck_index = STUCK_BIT;
+    stuck_value = STUCK_VALUE;
+    if ($value$plusargs("stuck_macro=%s", names)) begin
+      for (int k = 0; k + 15 <= names.len(); k++) begin
+        if (names.substr(k, k + 14) == "fakeram7_256x32") begin
+          if (!$value$plusargs("stuck_bit=%d", stuck_index)) stuck_index = 0;
+          if ($value$plusargs("stuck_value=%d", value)) stuck_value = value[0];
+        end
+      end
+    end
+  end
+
+  // stuck-at cell, every word, off unless a bit is named
   always_comb begin
     stored = wd_in;
-    if (STUCK_BIT >= 0) begin
-      stored[FAULT_INDEX] = STUCK_VALUE;
+    if (stuck_index >= 0 && stuck_index < 32) begin
+      stored[stuck_index] = stuck_value;
     end
   end
 

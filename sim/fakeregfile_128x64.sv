@@ -19,16 +19,34 @@ module fakeregfile_128x64 #(
   output logic [63:0] rdata_out
 );
 
-  localparam int FAULT_INDEX = (STUCK_BIT >= 0) ? STUCK_BIT : 0;
-
   logic [63:0] memory [128];
   logic [63:0] stored;
 
-  // masked write, then the stuck-at cell, off unless STUCK_BIT names a bit
+  int stuck_index;
+  logic stuck_value;
+
+  // +stuck_macro=NAME[,NAME...] +stuck_bit=N [+stuck_value=V] puts the
+  // stuck-at cell in at run time, for a bench that cannot set the define
+  initial begin
+    string names;
+    int value;
+    stuck_index = STUCK_BIT;
+    stuck_value = STUCK_VALUE;
+    if ($value$plusargs("stuck_macro=%s", names)) begin
+      for (int k = 0; k + 18 <= names.len(); k++) begin
+        if (names.substr(k, k + 17) == "fakeregfile_128x64") begin
+          if (!$value$plusargs("stuck_bit=%d", stuck_index)) stuck_index = 0;
+          if ($value$plusargs("stuck_value=%d", value)) stuck_value = value[0];
+        end
+      end
+    end
+  end
+
+  // masked write, then the stuck-at cell, off unless a bit is named
   always_comb begin
     stored = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    if (STUCK_BIT >= 0) begin
-      stored[FAULT_INDEX] = STUCK_VALUE;
+    if (stuck_index >= 0 && stuck_index < 64) begin
+      stored[stuck_index] = stuck_value;
     end
   end
 
