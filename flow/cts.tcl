@@ -23,26 +23,45 @@ foreach inst [$block_db getInsts] {
 }
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size 20 -max_sink_slew 60
+    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size 16 -sink_clustering_max_diameter 12 -max_sink_slew 45
 
+# each memory gets a buffer of its own beside the nearest leaf buffer, fed from that
+# buffer's input, so that its 25 fF clock pins arrive with the leaf's flops without
+# loading the leaf
+set macro_inputs {}
 foreach iterm $macro_pins {
-    lassign [[$iterm getInst] getLocation] x y
+    dict lappend macro_inputs [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set count 0
+dict for {macro_name iterms} $macro_inputs {
+    lassign [[[lindex $iterms 0] getInst] getLocation] x y
     set best ""
     set best_distance -1
-    foreach net [$block_db getNets] {
-        if {[$net getSigType] ne "CLOCK" || $net eq $clock_net} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    foreach inst [$block_db getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
-            set best $net
+            set best $inst
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName] on [$best getName]"
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block_db $buffer_master clkbuf_macro_$count]
+    set net [odb::dbNet_create $block_db clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $macro_name on clknet_macro_$count beside [$best getName]"
+    incr count
 }
+detailed_placement
 
 # port budgets follow the tree: read the constraints again with it built
 set ::clock_tree_built 1
