@@ -220,10 +220,10 @@ early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth/synth.v
 	signoff run signoff/cabac_partition.toml --early $(PARTITION)/pnr/3_place.def --out $(BUILD)/signoff/early_partition
 	signoff run signoff/cabac_cluster.toml --early $(CLUSTER)/synth/synth.v --out $(BUILD)/signoff/early_cluster
 
-# the sign-off command's function checks of both levels; the cluster's mutants run in
-# the whole sign-off run, since their proofs over eight partitions take most of an hour
+# the sign-off command's function checks of both levels; the cluster's mutant proofs
+# over eight partitions take about 25 minutes
 bench:
 	signoff run signoff/cabac_partition.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_partition
-	signoff run signoff/cabac_cluster.toml --only lock,design,bench --out $(BUILD)/signoff/function_cluster
+	signoff run signoff/cabac_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_cluster
 
 ci: bench place views cluster-synth cluster-place floorplan-check early xcheck-partition xcheck-cluster equiv

@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow that decided something. Times are in ps at
 the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup
-uncertainty, on ideal clocks and placement parasitics. No run has reached a
-clock tree or routing yet, so hold, routing overflow and DRC counts are not
-measured. Overflow is global placement's final density overflow.
+uncertainty; hold is the worse of the slow and fast corners. Placement rows
+use ideal clocks and placement parasitics, routing rows extracted parasitics
+and the built tree, sign-off rows the sign-off command's own extraction.
+Overflow is global placement's final density overflow; the router's
+violations stand in the DRC column until a deck has run.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +25,10 @@ measured. Overflow is global placement's final density overflow.
      - partition
      - synthesis
      - estimate only
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 5,684 (two lanes)
    * - `partition-place-1 <partition-place-1.rst>`_
      - partition
@@ -45,7 +47,7 @@ measured. Overflow is global placement's final density overflow.
      - not run
      - 0.099
      - not run
-     - 
+     -
    * - `cluster-place-2 <cluster-place-2.rst>`_
      - cluster
      - placement
@@ -54,7 +56,7 @@ measured. Overflow is global placement's final density overflow.
      - not run
      - 0.099
      - not run
-     - 
+     -
    * - `place-3 <place-3.rst>`_
      - partition
      - placement
@@ -76,9 +78,54 @@ measured. Overflow is global placement's final density overflow.
    * - `ir-grid-1 <ir-grid-1.rst>`_
      - cluster
      - grid only
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff-partition-1 <signoff-partition-1.rst>`_
+     - partition
+     - sign-off
+     - +78.9
+     - 0
+     - +7.3
+     -
+     - pass
+     - 10,851 core
+   * - `route-2 to route-4 <partition-route.rst>`_
+     - partition
+     - routing
+     - +26.7
+     - 0
+     - +7.2
+     -
+     - 0 router
+     - 10,851 core
+   * - `signoff-partition-2 <signoff-partition-2.rst>`_
+     - partition
+     - sign-off
+     - +30.8
+     - 0
+     - +7.2
+     -
+     - pass
+     - 10,851 core
+   * - `cluster-route-1 <cluster-route-1.rst>`_
+     - cluster
+     - routing
+     - -13.0
+     - -81.5
+     - +7.1
+     -
+     - 0 router
+     -
+   * - `ir-grid-2 <ir-grid-2.rst>`_
+     - cluster
+     - grid only
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,0 +1,47 @@
+Second sign-off of the partition
+================================
+
+The partition of route-4 (``partition-route.rst``) was judged by the whole
+sign-off run. 26 checks passed; DRC and LVS could not run because the GDS of
+that layout had not been streamed, and the figures had no record yet. A
+second run on the same layout, with its GDS, passed drc, lvs, placement,
+routing, slack and power and wrote ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of both modes and all corners
+     - +30.8 ps (func, SS)
+   * - hold slack
+     - +7.2 ps (func, FF)
+   * - clock latency, skew, slew at TT
+     - 256 ps, 19.6 ps, 24 ps
+   * - power in the workload run (TT)
+     - 40.9 mW, of which memories 28.7 mW
+   * - static IR drop
+     - 0.32% (2.26 mV)
+   * - synthesized cells, placed cells
+     - 33,468, 38,115
+   * - die, core
+     - 11,305 um2, 10,851 um2; 61% placed utilization
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+
+::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+
+The memories' power is the specification's 12 mW plus their Liberty's
+internal power at every access, and it dominates the partition's 40.9 mW. The
+cluster's peak is therefore about 330 mW, twice the plan's 160 mW, which the
+top's grid run must now carry.

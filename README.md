@@ -18,31 +18,36 @@ the workload derivation, the design review and the integration notes.
 
 ## Status
 
-Milestone 1 is being closed: both levels are synthesized at full size and
+The design is not signed off. Both levels are synthesized at full size and
 placed on their designed floorplans with setup met at the slow corner. The
-clock trees, routing, GDS and the whole sign-off run are not done yet, so the
-design is not signed off.
+partition is routed and its whole sign-off run passed 26 of its checks; DRC,
+LVS and the record of its figures were judged in a second run on the same
+layout (`runs/signoff-partition-2.rst`). The top is routed on the routed
+partition's views with a setup miss of 13 ps in the flow's own timing, and has
+no sign-off run yet. RTL freeze is not declared. Open items, with their
+figures, are in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 995 MHz (1.005 ns) at SS with OCV | partition +79.2 ps, cluster +64.4 ps after placement, ideal clocks | `place-3` |
-| Hold at SS and FF | 0 ps | not run (no clock tree) | |
-| Partition cells | about 27,000 planned | 33,381 with `LANES` 2 | `lanes` |
-| Top cells of its own | about 10,000 planned | 5,932 synthesized | `place-3` |
-| Partition utilization | 53%, near square | 53% at the floorplan, 106.2 x 106.4 um | `place-3` |
+| Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps (sign-off) | `signoff-partition-2` |
+| Core clock, cluster | same | setup -13.0 ps, hold +7.1 ps (flow, extracted) | `cluster-route-1` |
+| Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 | `lanes` |
+| Top cells of its own | about 10,000 planned | 5,925 synthesized | `place-3` |
+| Partition utilization | 53%, near square | 53% at the floorplan (106.2 x 106.4 um), 61% placed | `signoff-partition-2` |
 | Top channels | at most 12 um | 10.8 um | `place-3` |
 | SLVT share | at most 35% of cells | partition 2.5%, top 0.0% of placed cells | `place-3` |
-| Static IR drop at 1.25x peak | 2.5% top plus 0.5% partition | top grid only: 1.05% (VDD, P6), partition power estimated | `ir-grid-1` |
-| Partition throughput | 275 pixels per kcycle | 401 (bench workload) | bench, `test=workload` |
-| Cluster throughput | 2,000 pixels per kcycle | 3,201 (bench workload) | bench, `test=workload` |
+| Static IR drop, partition | 0.4% at peak (0.5% at 1.25x) | 0.32% at 40.9 mW | `signoff-partition-2` |
+| Static IR drop, top | 2.0% at peak (2.5% at 1.25x) | grid only: 2.13% (VDD, P6) at 1.25x the measured 41 mW a partition | `ir-grid-2` |
+| Partition throughput | 275 pixels per kcycle | 401 | bench `test=workload` |
+| Cluster throughput | 2,000 pixels per kcycle | 3,201 | bench `test=workload` |
+| Clock tree, partition | slew at most 60 ps at TT | 24 ps; latency 256 ps, skew 20 ps | `signoff-partition-2` |
 | Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,415 or 3,416 and one of 81 | `place-3` |
-| Memory BIST | all 40 macros, shown on the final netlist | partition bench run `test=bist` on RTL | |
+| Memory BIST | all 40 macros, shown on the final netlist | partition runs `bist` and `bist_fault` pass on RTL and, in gate simulation, on the final partition netlist | `signoff-partition-2` |
 
-The figures come from the runs recorded in `runs/` on the commit that adds
-this table. Figures of the macros rest on their typical-only timing views and
-are estimates.
-
-Open items are listed in `signoff/pending` with their figures.
+Figures come from the runs recorded in `runs/`, on the commit that adds this
+table. Figures that involve the memories rest on their typical-only timing
+views and on the power that the specification assumes for them, so they are
+estimates.
 
 ## Building
 
@@ -52,8 +57,9 @@ flow and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design and bench checks of both levels, both levels through placement with their checks, the early constraint checks, the four-state reset checks and the equivalence of the placed partition with its RTL |
-| `make place`, `make cluster-place` | one level through placement |
+| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks of both levels; the partition through routing and the cluster through placement with their checks; the early constraint checks; the four-state reset checks; and the equivalence of the placed partition with its RTL |
+| `make place`, `make route`, `make gds` | the partition through one stage |
+| `make cluster-place`, `make cluster-route`, `make cluster-gds` | the cluster through one stage |
 | `make ir-grid` | the grid-only IR run of the top, with maps per rail |
 | `make model` | the Murphi model of the snapshot ring and the merger (needs `rumur`) |
 | `make scan-check-partition` | scan shift through every chain of the placed partition |
