@@ -38,3 +38,13 @@ budget of 600 ps for these links was derived for a north-edge buffer and a
 single M7 wire, not for three repeaters; the buffers on these links should
 sit in the north strip and drive M7 straight down to the partition's pins.
 Neither fix is in yet, and the top has no sign-off run.
+
+Across the hierarchy (``checks/flat_timing.tcl``, the routed netlists and
+parasitics of both levels, one corner a session) setup holds at +11.5 ps at
+SS, but hold fails by 40.3 ps at SS and 27.4 ps at FF. The worst hold path
+runs from a partition's ``snap_in_credit`` flop, clocked at 405 ps through the
+partition's own tree, to the top's relay flop, clocked at 582 ps. The partition
+views do not show this, because the top balanced their pins by the views'
+insertion delay while its own registers sat deeper in a 16-level tree. The
+scan-shift check passed through all 8 chains of the routed partition and all
+17 chains of the routed cluster.

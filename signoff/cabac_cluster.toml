@@ -1,5 +1,6 @@
-include = "signoff/cabac_cluster.limits.toml"
+include = ["signoff/cabac_cluster.limits.toml", "signoff/cabac_cluster.bumps.toml"]
 design = "designs/cabac_cluster.json"
+patience = 2
 
 [vars]
 build = "build"
@@ -64,6 +65,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "cabac_partition"
 lef = "$build/cabac_partition/views/cabac_partition.lef"
 gds = "$build/cabac_partition/pnr/6_final.gds"
+report = "$build/signoff/cabac_partition/report.json"
 lib = { slow = "$build/cabac_partition/views/cabac_partition_slow.lib", typical = "$build/cabac_partition/views/cabac_partition_typical.lib", fast = "$build/cabac_partition/views/cabac_partition_fast.lib" }
 
 [[inserted]]

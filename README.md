@@ -41,7 +41,8 @@ figures, are in `signoff/pending`.
 | Partition throughput | 275 pixels per kcycle | 401 | bench `test=workload` |
 | Cluster throughput | 2,000 pixels per kcycle | 3,201 | bench `test=workload` |
 | Clock tree, partition | slew at most 60 ps at TT | 24 ps; latency 256 ps, skew 20 ps | `signoff-partition-2` |
-| Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,415 or 3,416 and one of 81 | `place-3` |
+| Cluster across the hierarchy | setup and hold met flat | setup +11.5 ps, hold -40.3 ps at SS, -27.4 ps at FF | `cluster-route-1` |
+| Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts on the routed netlists of both levels | `cluster-route-1` |
 | Memory BIST | all 40 macros, shown on the final netlist | partition runs `bist` and `bist_fault` pass on RTL and, in gate simulation, on the final partition netlist | `signoff-partition-2` |
 
 Figures come from the runs recorded in `runs/`, on the commit that adds this
