@@ -144,3 +144,17 @@ chapters made. The fixes are in the plan and the interface chapter.
        hold is at most 38 cycles.
      - ``cabac_cluster_tb +test=pictures`` (every sync row loads a
        snapshot and every substream is decoded), ``make model``
+
+Results
+-------
+
+Every bench run named above passes, at both levels, in the sign-off
+command's bench check (15 partition items and 13 cluster items), and the
+partition's runs also pass in gate simulation on its synthesized and routed
+netlists. ``make model`` checks 3,987,254 states of the ring and the merger
+without an error. The grid-only top run reads 2.13% at 1.25 times the
+measured partition power, within the top's 2.5% (S3 stays open until the
+partitions' own grids join that run). The floorplan and scan check passes at
+both levels, and the scan-shift simulation passes through all 17 chains of
+the routed cluster. The figures are those of the runs in ``runs/`` named in
+the README.
