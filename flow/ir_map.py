@@ -1,4 +1,4 @@
-"""usage: ir_map.py VOLTAGE_CSV RAIL SUPPLY_V DIE_WIDTH_UM DIE_HEIGHT_UM OUT_PNG [BLOCK_LIST]"""
+"""usage: ir_map.py VOLTAGE_CSV RAIL SUPPLY_V DIE_WIDTH_UM DIE_HEIGHT_UM OUT_PNG [BLOCK_LIST] [SCALE]"""
 import csv
 import struct
 import sys
@@ -31,7 +31,9 @@ def main():
     voltage_file, rail, supply, die_width, die_height, out_png = sys.argv[1:7]
     supply, die_width, die_height = float(supply), float(die_width), float(die_height)
     blocks = {}
-    if len(sys.argv) > 7:
+    # static drop is linear in the currents, so a map at 1.25 times the analysed power scales it
+    scale = float(sys.argv[8]) if len(sys.argv) > 8 else 1.0
+    if len(sys.argv) > 7 and sys.argv[7] != "-":
         with open(sys.argv[7]) as listing:
             for line in listing:
                 if line.strip():
@@ -43,7 +45,7 @@ def main():
     with open(voltage_file) as table:
         for row in csv.DictReader(table):
             volts = float(row["Voltage"])
-            drop = supply - volts if rail == "VDD" else volts
+            drop = scale * (supply - volts if rail == "VDD" else volts)
             name = row["Instance"]
             if name in blocks:
                 block_drop[name] = max(block_drop.get(name, 0.0), drop)

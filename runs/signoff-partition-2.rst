@@ -45,3 +45,13 @@ The memories' power is the specification's 12 mW plus their Liberty's
 internal power at every access, and it dominates the partition's 40.9 mW. The
 cluster's peak is therefore about 330 mW, twice the plan's 160 mW, which the
 top's grid run must now carry.
+
+Maps per rail at 1.25 times the measured peak, drawn by ``flow/ir_map.py``
+from the sign-off command's voltage files with the drop scaled by 1.25 (static
+drop is linear in the currents): VDD 0.404% and VSS 0.389%, within the
+partition's 0.5% at 1.25 times peak. Each memory counts as one sink at its
+pin, the worst points being the two snapshot macros.
+
+.. image:: partition_ir_vdd.png
+
+.. image:: partition_ir_vss.png
