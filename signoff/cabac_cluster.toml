@@ -73,3 +73,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# the register port's crossings, all inside reg_port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge_q", "u_reg_port.request_q"]
+reason = "the four-phase handshake's request and acknowledge levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.u_sync.meta"]
+reason = "the register port's reset is asynchronous at its pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.meta"]
+reason = "the core reset is asynchronous at its pin"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_port_reset_sync.u_sync.q", "u_reset_tree.reset_out_n[8]"]
+reason = "each domain's reset is synchronized into the other, so that a reset of one domain alone clears both halves of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data_q"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the read data is held by the core until the synchronized acknowledge loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "address, data and direction are held by the register side while the request crosses; the core loads them only after the synchronized request"
