@@ -1,9 +1,15 @@
 name,figure,value
+cabac_partition,bench_busy_end_ns,113395
+cabac_partition,bench_busy_start_ns,10985
+cabac_partition,bench_pixels_per_kcycle,401
 cabac_partition,cell_area_um2,5455.15
 cabac_partition,core_area_um2,10850.6
 cabac_partition,die_area_um2,11305.2
+cabac_partition,excepted_endpoints,0
+cabac_partition,exceptions,2
 cabac_partition,hold_slack_ns,0.007157
 cabac_partition,period_ns,1.005
 cabac_partition,power_mw,40.8687
 cabac_partition,setup_slack_ns,0.030802
+cabac_partition,timed_endpoints,27258
 cabac_partition,wire_length_um,230851
