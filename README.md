@@ -18,19 +18,20 @@ the workload derivation, the design review and the integration notes.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their designed floorplans with setup met at the slow corner. The
-partition is routed and its whole sign-off run passed 26 of its checks; DRC,
-LVS and the record of its figures were judged in a second run on the same
-layout (`runs/signoff-partition-2.rst`). The top is routed on the routed
-partition's views with a setup miss of 13 ps in the flow's own timing, and has
-no sign-off run yet. RTL freeze is not declared. Open items, with their
-figures, are in `signoff/pending`.
+The design is not signed off. Both levels are synthesized at full size,
+placed on their designed floorplans, routed and streamed to GDS. The routed
+partition passes every check of the sign-off command over its runs on one
+layout (`runs/signoff-partition-2.rst`). The cluster's first whole sign-off
+run passed 21 checks and failed equivalence on the partitions' scan inputs,
+which layout stitches, and its crossings before they were listed
+(`runs/signoff-cluster-1.rst`); flat timing across the hierarchy misses hold
+by 40 ps. RTL freeze is not declared. Open items, with their figures, are in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps (sign-off) | `signoff-partition-2` |
-| Core clock, cluster | same | setup -13.0 ps, hold +7.1 ps (flow, extracted) | `cluster-route-1` |
+| Core clock, cluster | same | by the partition views: setup +269 ps, hold +11 ps (sign-off); the flow read -13.0 ps | `signoff-cluster-1`, `cluster-route-1` |
 | Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 | `lanes` |
 | Top cells of its own | about 10,000 planned | 5,925 synthesized | `place-3` |
 | Partition utilization | 53%, near square | 53% at the floorplan (106.2 x 106.4 um), 61% placed | `signoff-partition-2` |
