@@ -55,3 +55,7 @@ pin, the worst points being the two snapshot macros.
 .. image:: partition_ir_vdd.png
 
 .. image:: partition_ir_vss.png
+
+A third whole run on the same layout passed 28 checks and failed only the
+record check, which asked for the synthesized cell count (33,468) among the
+recorded figures; a run of the size check with ``--record`` added it.

@@ -11,5 +11,6 @@ cabac_partition,hold_slack_ns,0.007157
 cabac_partition,period_ns,1.005
 cabac_partition,power_mw,40.8687
 cabac_partition,setup_slack_ns,0.030802
+cabac_partition,synth_cells,33468
 cabac_partition,timed_endpoints,27258
 cabac_partition,wire_length_um,230851
