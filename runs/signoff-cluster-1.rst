@@ -5,7 +5,8 @@ The sign-off command ran every check on the cluster of ``cluster-route-1``,
 with the eight partitions as hardened blocks taken from route-4 of the
 partition (abstract, GDS and timing views at SS, TT and FF), its power sources
 on the bumps that the cluster owns (``signoff/cabac_cluster.bumps.toml``), and
-``patience`` 2. It took over 45 minutes on five cores.
+``patience`` 2. It was stopped after 80 minutes on five cores, while its DRC step was still
+running on the top's GDS, so drc, levels and record were not judged.
 
 Passed: lock, size, structure, design, grid, placement, macros, corners,
 parasitics, electrical, slack, clocks, exceptions, constrained, sdc,
