@@ -59,3 +59,7 @@ pin, the worst points being the two snapshot macros.
 A third whole run on the same layout passed 28 checks and failed only the
 record check, which asked for the synthesized cell count (33,468) among the
 recorded figures; a run of the size check with ``--record`` added it.
+
+A fourth whole run on the same layout, with every figure recorded, ended in
+``SIGNOFF PASS cabac_partition: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``.
