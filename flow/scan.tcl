@@ -84,9 +84,19 @@ proc scan_stitch {chain_count scan_in_pattern scan_out_pattern enable_port} {
     }
 }
 
-# cluster chains: chain c (0 to 15) runs through half of the top's core flops nearest to
-# partition c/2 and then through four of that partition's chains; the last chain holds
-# the register port's flops alone
+# cluster chains: chain c (0 to 15) runs through four chains of partition c/2, which the
+# netlist wires, and then through half of the top's core flops nearest to that partition;
+# the last chain holds the register port's flops alone
+proc scan_end_off_synchronizer {members} {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *meta* [[lindex $members $index 0] getName]]} break
+    }
+    if {$index >= 0} {
+        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+    }
+    return $members
+}
+
 proc scan_stitch_cluster {partition_chain_lengths} {
     set block [ord::get_db_block]
     set enable_net [[$block findBTerm scan_en] getNet]
@@ -156,30 +166,35 @@ proc scan_stitch_cluster {partition_chain_lengths} {
     dict for {index members} $groups {
         set half [expr {[llength $members] / 2}]
         foreach share [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
-            # start each share at its end nearer to the scan pins on the west edge
-            if {[llength $share] > 1 && [lindex [[lindex $share end 0] getLocation] 0] < [lindex [[lindex $share 0 0] getLocation] 0]} {
+            # end each share at its end nearer to the scan pins on the west edge
+            if {[llength $share] > 1 && [lindex [[lindex $share 0 0] getLocation] 0] < [lindex [[lindex $share end 0] getLocation] 0]} {
                 set share [lreverse $share]
             }
-            lappend shares $share
+            lappend shares [scan_end_off_synchronizer $share]
         }
     }
     set register_flops [lsort -integer -index 1 [lsort -integer -index 2 $register_flops]]
 
-    # a chain ends on no synchronizer's first stage
-    for {set index [expr {[llength $register_flops] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *meta* [[lindex $register_flops $index 0] getName]]} break
-    }
-    if {$index >= 0} {
-        set register_flops [concat [lreplace $register_flops $index $index] [list [lindex $register_flops $index]]]
-    }
+    set register_flops [scan_end_off_synchronizer $register_flops]
 
+    # the partitions' chains are wired in the netlist; the top's own flops follow them
     for {set chain 0} {$chain < 17} {incr chain} {
+        set length 0
         if {$chain < 16} {
             set members [lindex $shares $chain]
+            set partition [dict get $partition_of [expr {$chain / 2}]]
+            for {set segment 0} {$segment < 4} {incr segment} {
+                incr length [lindex $partition_chain_lengths [expr {4 * ($chain % 2) + $segment}]]
+            }
+            set last [expr {4 * ($chain % 2) + 3}]
+            set previous [[$partition findITerm "scan_out\[$last\]"] getNet]
+            if {$previous eq "NULL"} {
+                error "scan: [$partition getName] scan_out\[$last\] is not connected"
+            }
         } else {
             set members $register_flops
+            set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
         }
-        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
         foreach member $members {
             set inst [lindex $member 0]
             [$inst findITerm SI] connect $previous
@@ -189,23 +204,7 @@ proc scan_stitch_cluster {partition_chain_lengths} {
                 [$inst findITerm QN] connect $previous
             }
         }
-        set length [llength $members]
-        if {$chain < 16} {
-            set partition [dict get $partition_of [expr {$chain / 2}]]
-            for {set segment 0} {$segment < 4} {incr segment} {
-                set inner [expr {4 * ($chain % 2) + $segment}]
-                set scan_input [$partition findITerm "scan_in\[$inner\]"]
-                $scan_input disconnect
-                $scan_input connect $previous
-                set scan_output [$partition findITerm "scan_out\[$inner\]"]
-                set previous [$scan_output getNet]
-                if {$previous eq "NULL"} {
-                    set previous [odb::dbNet_create $block "scan_net_[$partition getName]_$inner"]
-                    $scan_output connect $previous
-                }
-                incr length [lindex $partition_chain_lengths $inner]
-            }
-        }
+        incr length [llength $members]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set old_net [$scan_out getNet]
         if {$old_net ne "NULL"} {

@@ -58,9 +58,7 @@ module cabac_cluster (
   logic [39:0]  bist_fail;
   logic [7:0]   sts_idle;
   logic [23:0]  sts_error;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  partition_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic         access;
   logic         access_write;
@@ -73,8 +71,12 @@ module cabac_cluster (
   logic [39:0]  fail;
   logic         refused;
 
-  // chains are stitched at scan insertion
-  assign scan_out = 17'd0;
+  // each top chain runs through four partition chains; layout adds the top's own flops
+  // ahead of the scan outputs, and chain 16 holds only the register port's flops
+  for (genvar c = 0; c < 16; c++) begin : g_scan_out
+    assign scan_out[c] = partition_scan_out[4*c+3];
+  end
+  assign scan_out[16] = 1'b0;
 
   // resets
   reset_sync u_core_reset_sync (
@@ -130,7 +132,8 @@ module cabac_cluster (
       .bist_done       (bist_done[p]),
       .bist_fail       (bist_fail[5*p+4:5*p]),
       .scan_en         (scan_en),
-      .scan_in         (8'd0),
+      .scan_in         ({partition_scan_out[8*p+6:8*p+4], scan_in[2*p+1],
+                          partition_scan_out[8*p+2:8*p], scan_in[2*p]}),
       .scan_out        (partition_scan_out[8*p+7:8*p]),
       .sts_idle        (sts_idle[p]),
       .sts_error       (sts_error[3*p+2:3*p])
