@@ -22,8 +22,26 @@ module fakeram7_64x28 #(
   int stuck_index;
   logic stuck_value;
 
+  // a netlist path may print with the backslash and space of an escaped name
+  function automatic bit instance_named();
+    string path;
+    string plain;
+    string text;
+    if (!$value$plusargs("stuck_instance=%s", text)) return 1'b1;
+    path = $sformatf("%m");
+    plain = "";
+    for (int k = 0; k < path.len(); k++) begin
+      if (path[k] != "\\" && path[k] != " ") plain = {plain, path.substr(k, k)};
+    end
+    for (int k = 0; k + text.len() <= plain.len(); k++) begin
+      if (plain.substr(k, k + text.len() - 1) == text) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // +stuck_macro=NAME[,NAME...] +stuck_bit=N [+stuck_value=V] puts the
-  // stuck-at cell in at run time, for a bench that cannot set the define
+  // stuck-at cell in at run time, for a bench that cannot set the define.
+  // +stuck_instance=TEXT keeps it to the instances whose path contains TEXT
   initial begin
     string names;
     int value;
@@ -31,7 +49,7 @@ module fakeram7_64x28 #(
     stuck_value = STUCK_VALUE;
     if ($value$plusargs("stuck_macro=%s", names)) begin
       for (int k = 0; k + 14 <= names.len(); k++) begin
-        if (names.substr(k, k + 13) == "fakeram7_64x28") begin
+        if (names.substr(k, k + 13) == "fakeram7_64x28" && instance_named()) begin
           if (!$value$plusargs("stuck_bit=%d", stuck_index)) stuck_index = 0;
           if ($value$plusargs("stuck_value=%d", value)) stuck_value = value[0];
         end
