@@ -15,7 +15,7 @@ CLUSTER := $(BUILD)/cabac_cluster
 VIEWS := $(PARTITION)/views
 
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
-	pictures floorplan-check equiv early bench ci signoff clean FORCE
+	pictures floorplan-check flat-timing equiv early bench ci signoff clean FORCE
 all: place cluster-place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -214,6 +214,18 @@ floorplan-check: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/pnr/3_place.odb
 equiv: $(PARTITION)/pnr/3_place.odb
 	HINTS=$(PARTITION)/synth/stages tools/equiv.sh cabac_partition rtl/cabac_partition.f \
 		$(PARTITION)/pnr/3_place.v $(BUILD)/equiv/cabac_partition LANES=$(LANES)
+
+# setup and hold across the hierarchy, flat, one corner a session
+FLAT := $(BUILD)/checks/flat
+flat-timing: $(CLUSTER)/pnr/5_route.odb $(PARTITION)/pnr/5_route.odb checks/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	set -e; for corner in slow fast; do \
+		CORNER=$$corner OUT_DIR=$(abspath $(FLAT)) SDC=$(abspath constraints/cabac_cluster.func.sdc) \
+		PARTITION_NETLIST=$(abspath $(PARTITION)/pnr/6_final.v) PARTITION_SPEF=$(abspath $(PARTITION)/pnr/6_final.spef) \
+		CLUSTER_NETLIST=$(abspath $(CLUSTER)/pnr/6_final.v) CLUSTER_SPEF=$(abspath $(CLUSTER)/pnr/6_final.spef) \
+		sta -no_splash -exit checks/flat_timing.tcl > $(FLAT)/flat_$$corner.log 2>&1 \
+		|| (tail -5 $(FLAT)/flat_$$corner.log; exit 1); \
+		grep "^flat" $(FLAT)/flat_$$corner.log; done
 
 # the sign-off command's early checks of both levels: constraints and taps before routing
 early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth/synth.v
