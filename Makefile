@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 -include tools/checks.mk
 -include mk/model.mk
+-include mk/ir.mk
 
 PARTITION_FILES := $(shell cat rtl/cabac_partition.f)
 CLUSTER_FILES := $(shell cat rtl/cabac_cluster.f)
@@ -232,10 +233,20 @@ early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth/synth.v
 	signoff run signoff/cabac_partition.toml --early $(PARTITION)/pnr/3_place.def --out $(BUILD)/signoff/early_partition
 	signoff run signoff/cabac_cluster.toml --early $(CLUSTER)/synth/synth.v --out $(BUILD)/signoff/early_cluster
 
-# the sign-off command's function checks of both levels; the cluster's mutant proofs
-# over eight partitions take about 25 minutes
+# the sign-off command's function checks of both levels, coverage since RTL freeze; the
+# cluster's mutant proofs over eight partitions take about 25 minutes
 bench:
-	signoff run signoff/cabac_partition.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_partition
-	signoff run signoff/cabac_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_cluster
+	signoff run signoff/cabac_partition.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_partition
+	signoff run signoff/cabac_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_cluster
 
 ci: bench place views cluster-synth cluster-place floorplan-check early xcheck-partition xcheck-cluster equiv
+
+# every level from synthesis to GDS and views, then the sign-off command on each level
+# and the project's own checks on the final netlists; outside CI
+FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v \
+	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
+signoff: gds views cluster-gds
+	signoff run signoff/cabac_partition.toml -j $(THREADS)
+	signoff run signoff/cabac_cluster.toml -j $(THREADS)
+	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster $(FINAL_NETLISTS)
+	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-hier equiv

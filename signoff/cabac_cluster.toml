@@ -1,6 +1,6 @@
 include = ["signoff/cabac_cluster.limits.toml", "signoff/cabac_cluster.bumps.toml"]
 design = "designs/cabac_cluster.json"
-patience = 2
+patience = 4
 
 [vars]
 build = "build"
