@@ -116,7 +116,8 @@ CLUSTER_LAYOUT = BLOCK=cabac_cluster OUT_DIR=$(abspath $(CLUSTER)/pnr) THREADS=$
 	EXTRA_LIBS="slow $(abspath $(VIEWS)/cabac_partition_slow.lib) fast $(abspath $(VIEWS)/cabac_partition_fast.lib)" \
 	PARTITION_CHAIN_LENGTHS="$$(sed -n 's/^scan: chain [0-9]* holds \([0-9]*\) flops/\1/p' $(PARTITION)/pnr/3_place.log)"
 
-$(CLUSTER)/floorplan.inputs: $(CLUSTER)/synth/synth.v $(VIEWS)/cabac_partition.lef $(LAYOUT_SCRIPTS) $(CLUSTER_SDC) \
+$(CLUSTER)/floorplan.inputs: $(CLUSTER)/synth/synth.v $(VIEWS)/cabac_partition.lef $(VIEWS)/cabac_partition_fast.lib \
+		$(LAYOUT_SCRIPTS) $(CLUSTER_SDC) \
 		flow/cabac_cluster/floorplan.tcl flow/cabac_cluster/pdn.tcl FORCE
 	$(stamp)
 

@@ -187,9 +187,17 @@ proc scan_stitch_cluster {partition_chain_lengths} {
                 incr length [lindex $partition_chain_lengths [expr {4 * ($chain % 2) + $segment}]]
             }
             set last [expr {4 * ($chain % 2) + 3}]
-            set previous [[$partition findITerm "scan_out\[$last\]"] getNet]
+            set partition_output [$partition findITerm "scan_out\[$last\]"]
+            set previous [$partition_output getNet]
             if {$previous eq "NULL"} {
                 error "scan: [$partition getName] scan_out\[$last\] is not connected"
+            }
+            # the partition drives the port's own net in the netlist: give it a net of its
+            # own, or the written netlist keeps a second driver under the port's name
+            if {[llength $members] > 0 && [llength [$previous getBTerms]] > 0} {
+                $partition_output disconnect
+                set previous [odb::dbNet_create $block "scan_net_[$partition getName]_$last"]
+                $partition_output connect $previous
             }
         } else {
             set members $register_flops
