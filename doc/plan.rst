@@ -278,6 +278,49 @@ The derivations below keep the planning side of 95 um; the flow computes every
 outline from the netlist, and the README's results table gives the figures of
 the last run.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that adds this section, with ``LANES`` 2. The
+outlines below follow from its netlists by the rules of the floorplan
+scripts, and a later RTL change that moves them needs a reason from a report,
+a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - partition cell area
+     - 33,473 cells of the synthesized netlist
+     - 4,580.0 um2
+   * - partition macro area
+     - five macros
+     - 1,158.7 um2
+   * - partition core
+     - side sqrt(5,738.7 / 0.53) = 104.06 um, rounded up to two sites and
+       two rows
+     - 104.112 x 104.220 um
+   * - partition outline
+     - core plus a 1.08 um margin on each side
+     - 106.272 x 106.380 um (0.0113 mm2)
+   * - top width
+     - south row 4 x 106.272 + 2 x 10.8 + 64.8, plus a 4.32 um margin on each
+       side, rounded up to ten sites
+     - 520.56 um
+   * - top height
+     - 2 x 106.380 + spine 30.24 + north strip 8.10, plus the margins,
+       rounded up to two rows
+     - 259.74 um
+   * - top outline
+     - die area
+     - 520.56 x 259.74 um (0.1352 mm2)
+
+The channels are 40 rows (10.8 um), the spine 112 rows and the north strip
+30 rows. The gap between P6 and P5 is the 60 um keep-out plus 2.4 um on each
+side.
+
 Top
 ~~~
 
