@@ -129,3 +129,39 @@ violations stand in the DRC column until a deck has run.
      -
      -
      -
+   * - `signoff-partition-3 <signoff-partition-3.rst>`_
+     - partition
+     - sign-off, clean build
+     - +30.8
+     - 0
+     - +7.2
+     -
+     - pass
+     - 10,851 core
+   * - `cluster-route-2 <cluster-route-2.rst>`_
+     - cluster
+     - routing
+     - +2.1
+     - 0
+     - +6.2
+     -
+     - 0 router
+     - 128,540 core
+   * - `flat-1 <flat-1.rst>`_
+     - cluster, flat
+     - routing
+     - +33.4
+     - 0
+     - +5.8
+     -
+     -
+     -
+   * - `signoff-cluster-2 <signoff-cluster-2.rst>`_
+     - cluster
+     - sign-off
+     - +39.0
+     - 0
+     - +5.9
+     -
+     - 0 beyond stock
+     - 128,540 core

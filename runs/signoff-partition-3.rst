@@ -36,7 +36,11 @@ the clean build repeats the recorded layout.
    * - clock arrival at SS, TT, FF
      - 256 ps, 181 ps, 138 ps
 
-Two things were left unchecked by this run. The deck ran on 36 of the die's
-121 windows of 10 um, as the command samples them, so markers in the other
-windows are not excluded. The mutant left alive is the clock phase of the
+The deck ran on 36 of the die's 121 windows of 10 um, as the command samples
+them. The flow's deck was then run by hand on the other 85 windows, each cut
+with the same margin, and found only rules that stock blocks break inside
+them, so every window of the partition has now been read once. The window
+files hold markers of GCUT.AUX.1, M4.W.5, V1.M2.EN.2 and a few area rules in
+the margins, where the cut leaves partial shapes; run on the window that
+holds each of them whole, the deck finds them clean. The mutant left alive is the clock phase of the
 shadow copy's gate, which no port shows.
