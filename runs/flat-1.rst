@@ -6,18 +6,13 @@ netlist and SPEF under its instance, one corner a session, with the 5%
 derates of sign-off. Its first version ran in the layout tool's timer and
 read the 40.3 ps hold miss recorded in ``cluster-route-1``. That figure was
 wrong. The tool linked the cluster flat, its filter for the partition
-instances matched nothing, and so no partition SPEF was read:
-
-::
-
-   [WARNING STA-3486] get_cells -filter {ref_name == cabac_partition} keeps nothing.
-   [WARNING STA-3366] 311680 nets have no parasitics.
-
+instances matched nothing, and so no partition SPEF was read: 311,680 nets
+were timed without parasitics (the excerpt is in ``tools/README.rst``).
 With the hierarchy kept, the same tool refused ``read_spef -path`` for the
 partition instances. The check now runs in the static timer, fails unless all
 eight instances take their SPEF, and writes the annotation report beside its
-paths (69 drivers of 799,750 instances stay unannotated, the ties and the
-nets of the fill cells).
+paths. 69 drivers stay unannotated and 16 partly so; which nets they drive
+was not listed in this run.
 
 .. list-table:: Build of commit ac2e359 (partition route and cluster route of that commit)
    :header-rows: 1
