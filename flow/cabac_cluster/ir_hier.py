@@ -30,8 +30,8 @@ AGREEMENT_V = 1e-4
 SETTLED_V = 5e-5
 EXCHANGES = 10
 # a partition's crossing currents swing with small differences between
-# neighbouring crossings, so each new top voltage is averaged with the last;
-# without this the exchange diverges
+# neighbouring crossings, so each new top voltage is averaged with the last
+# to keep the exchange from oscillating
 RELAXATION = 0.5
 slots = threading.Semaphore(1)
 
