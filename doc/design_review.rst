@@ -61,8 +61,8 @@ chapters made. The fixes are in the plan and the interface chapter.
      - Split 2.5% top and 0.5% partition at 1.25 x peak. Wide M8 and M9
        straps under every pad, sources spread over each pad, PLL sites two of
        each rail.
-     - grid-only top run ``make ir-grid``, then the top's IR check at
-       sign-off
+     - grid-only top run ``make ir-grid``, the top's IR check at sign-off,
+       and ``make ir-hier`` with each partition's own grid
    * - R6
      - At 250 pixels per 1,000 cycles P0 to P3 code 9 rows of a 68-row
        picture in 17.7 M cycles against a 16.58 M-cycle period, about 1,875
@@ -88,7 +88,8 @@ chapters made. The fixes are in the plan and the interface chapter.
      - A start is accepted only out of reset and idle. Link readies and
        credits stay low during BIST, and only a core reset leaves it.
      - ``cabac_partition_tb +test=bist``, ``cabac_cluster_tb
-       +test=registers``, ``+test=reset_core``
+       +test=registers``, ``+test=reset_core``, and ``make
+       bist-check-cluster`` on the final netlists
    * - R9
      - 64 partition chains make 16 ``clk`` chains, and the ``reg_clk``
        registers a 17th, against 16 scan port pairs.
@@ -120,8 +121,7 @@ chapters made. The fixes are in the plan and the interface chapter.
      - high
      - The top run includes each partition's M6 straps, fed at the real M7
        crossings, with cell and macro currents at their placed positions.
-       Open until the top grid run exists.
-     - ``make ir-grid``, then the top's IR check at sign-off
+     - ``make ir-hier``
    * - S4
      - In a picture exactly two CTUs wide the snapshot was tied to the start
        of CTU 2, which never comes, and the next row waits forever.
@@ -149,12 +149,16 @@ Results
 -------
 
 Every bench run named above passes, at both levels, in the sign-off
-command's bench check (15 partition items and 13 cluster items), and the
-partition's runs also pass in gate simulation on its synthesized and routed
-netlists. ``make model`` checks 3,987,254 states of the ring and the merger
-without an error. The grid-only top run reads 2.13% at 1.25 times the
-measured partition power, within the top's 2.5% (S3 stays open until the
-partitions' own grids join that run). The floorplan and scan check passes at
-both levels, and the scan-shift simulation passes through all 17 chains of
-the routed cluster. The figures are those of the runs in ``runs/`` named in
-the README.
+command's bench check (15 partition items and 13 cluster items) and in its
+gate simulation of the synthesized and routed netlists. ``make model`` checks
+3,987,254 states of the ring and the merger without an error. For R5 and S3,
+the top's IR check at sign-off reads 1.63% at 331 mW, and ``make ir-hier``,
+with each partition's own grid fed at its M6-M7 vias and the memories'
+currents in place, reads a worst total of 2.48% (VDD, P5, at the outgoing
+snapshot memory) at 1.25 times peak, against the levels' 2.5% and 0.5%
+together. For R8, ``make bist-check-cluster`` runs the BIST of all 40
+memories on the final netlists and reports a fault planted in one memory at
+that memory alone. For R9, the floorplan and scan check passes at both
+levels, and the scan-shift simulation passes through all 17 chains of the
+routed cluster. The figures are those of the runs in ``runs/`` named in the
+README.
