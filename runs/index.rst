@@ -165,3 +165,21 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 128,540 core
+   * - `ir-hier-1 <ir-hier-1.rst>`_
+     - cluster and partitions
+     - IR, routed grids
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff-cluster-3 <signoff-cluster-3.rst>`_
+     - cluster
+     - sign-off
+     - +11.7
+     - 0
+     - +6.3
+     -
+     - 0 beyond stock
+     - 128,540 core

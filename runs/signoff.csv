@@ -1,4 +1,20 @@
 name,figure,value
+cabac_cluster,bench_busy_end_ns,41203
+cabac_cluster,bench_busy_start_ns,3468
+cabac_cluster,bench_pixels_per_kcycle,3158
+cabac_cluster,cell_area_um2,1756.02
+cabac_cluster,core_area_um2,128543
+cabac_cluster,die_area_um2,135210
+cabac_cluster,excepted_endpoints,444
+cabac_cluster,exceptions,10
+cabac_cluster,hold_slack_ns,0.006272
+cabac_cluster,max_delays_ns,11.005
+cabac_cluster,period_ns,1.005
+cabac_cluster,power_mw,331.327
+cabac_cluster,setup_slack_ns,0.011728
+cabac_cluster,synth_cells,5913
+cabac_cluster,timed_endpoints,11198
+cabac_cluster,wire_length_um,442625
 cabac_partition,bench_busy_end_ns,113395
 cabac_partition,bench_busy_start_ns,10985
 cabac_partition,bench_pixels_per_kcycle,401
