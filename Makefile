@@ -247,7 +247,7 @@ ci: bench place views cluster-synth cluster-place floorplan-check early xcheck-p
 FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v \
 	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
 signoff: gds views cluster-gds
-	signoff run signoff/cabac_partition.toml -j $(THREADS)
-	signoff run signoff/cabac_cluster.toml -j $(THREADS)
+	signoff run signoff/cabac_partition.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cabac_partition
+	signoff run signoff/cabac_cluster.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cabac_cluster
 	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster $(FINAL_NETLISTS)
 	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-hier equiv

@@ -18,38 +18,50 @@ the workload derivation, the design review and the integration notes.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size,
-placed on their designed floorplans, routed and streamed to GDS. The routed
-partition is signed off at its own level: its last whole run on one layout
-ended in SIGNOFF PASS, 29 checks passed (`runs/signoff-partition-2.rst`). The cluster's first whole sign-off
-run passed 21 checks and failed equivalence on the partitions' scan inputs,
-which layout stitches, and its crossings before they were listed
-(`runs/signoff-cluster-1.rst`); flat timing across the hierarchy misses hold
-by 40 ps. RTL freeze is not declared. Open items, with their figures, are in
-`signoff/pending`.
+RTL freeze is declared (commit c0ed00c); the plan's section "Outlines at RTL
+freeze" derives the outlines that 53% utilization gives: the partition is
+106.272 x 106.380 um and the top 520.56 x 259.74 um. Both levels are
+synthesized at full size, placed on their designed floorplans, routed and
+streamed to GDS with their hand-off views. The partition passes its whole
+sign-off run from a clean build, SIGNOFF PASS with 29 checks
+(`runs/signoff-partition-3.rst`), and the cluster's whole run on the routed
+partitions' views and GDS ends in SIGNOFF PASS with 29 checks
+(`runs/signoff-cluster-3.rst`). Flat timing across the hierarchy, scan shift
+through every chain, the BIST of all 40 memories and the hierarchical IR run
+pass on the final netlists and layouts. These runs were made stage by stage
+on one build; `make signoff`, which makes them in one go from a clean
+checkout, has not yet been run as a whole, so the design is not yet declared
+signed off. What stays open is listed in `signoff/pending` with its figure:
+the mutants that no port shows, each with its reason.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps (sign-off) | `signoff-partition-2` |
-| Core clock, cluster | same | by the partition views: setup +269 ps, hold +11 ps (sign-off); the flow read -13.0 ps | `signoff-cluster-1`, `cluster-route-1` |
-| Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 | `lanes` |
-| Top cells of its own | about 10,000 planned | 5,925 synthesized | `place-3` |
-| Partition utilization | 53%, near square | 53% at the floorplan (106.2 x 106.4 um), 61% placed | `signoff-partition-2` |
-| Top channels | at most 12 um | 10.8 um | `place-3` |
+| Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps | `signoff-partition-3` |
+| Core clock, cluster | same | setup +11.7 ps, hold +6.3 ps | `signoff-cluster-3` |
+| Cluster across the hierarchy | setup and hold met flat | setup +33.4 ps, hold +22.6 ps at SS; +298.4 ps, +5.8 ps at FF | `flat-1` |
+| Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 (plan corrected to about 33,000) | `lanes`, `signoff-partition-3` |
+| Top cells of its own | about 10,000 planned | 5,913 synthesized | `signoff-cluster-3` |
+| Partition utilization | 53%, near square | 53% at the floorplan (106.27 x 106.38 um), 59% placed | `signoff-partition-3` |
+| Top channels | at most 12 um | 10.8 um | `cluster-route-2` |
 | SLVT share | at most 35% of cells | partition 2.5%, top 0.0% of placed cells | `place-3` |
-| Static IR drop, partition | 0.4% at peak (0.5% at 1.25x) | 0.32% at 40.9 mW | `signoff-partition-2` |
-| Static IR drop, top | 2.0% at peak (2.5% at 1.25x) | grid only: 2.13% (VDD, P6) at 1.25x the measured 41 mW a partition | `ir-grid-2` |
-| Partition throughput | 275 pixels per kcycle | 401 | bench `test=workload` |
-| Cluster throughput | 2,000 pixels per kcycle | 3,201 | bench `test=workload` |
-| Clock tree, partition | slew at most 60 ps at TT | 24 ps; latency 256 ps, skew 20 ps | `signoff-partition-2` |
-| Cluster across the hierarchy | setup and hold met flat | setup +11.5 ps, hold -40.3 ps at SS, -27.4 ps at FF | `cluster-route-1` |
-| Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts on the routed netlists of both levels | `cluster-route-1` |
-| Memory BIST | all 40 macros, shown on the final netlist | partition runs `bist` and `bist_fault` pass on RTL and, in gate simulation, on the final partition netlist | `signoff-partition-2` |
+| Static IR drop, partition | 0.4% at peak (0.5% at 1.25x) | 0.32% at 40.9 mW; fed only at the top's vias 0.48% at 1.25x | `signoff-partition-3`, `ir-hier-1` |
+| Static IR drop, top | 2.0% at peak (2.5% at 1.25x) | 1.63% at 331 mW; with the partitions' grids 2.48% in all (VDD, P5) at 1.25x, against 3.0% for both levels | `signoff-cluster-3`, `ir-hier-1` |
+| Power | none stated | partition 40.9 mW, cluster 331.3 mW in the workload run at TT | `signoff-partition-3`, `signoff-cluster-3` |
+| Partition throughput | 275 pixels per kcycle | 401 | `signoff-partition-3` (bench `test=workload`) |
+| Cluster throughput | 2,000 pixels per kcycle | 3,158 | `signoff-cluster-3` (bench `test=workload`) |
+| Clock tree, partition | slew at most 60 ps at TT | 24 ps; latency 256 ps at SS, skew 20 ps | `signoff-partition-2`, `signoff-partition-3` |
+| Clock tree, cluster | slew at most 60 ps at TT | 24 ps; latency 591 ps at SS, skew 26 ps | `signoff-cluster-3` |
+| Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts on the routed netlists of both levels | `cluster-route-2` |
+| Memory BIST | all 40 macros, shown on the final netlist | all 40 pass on the routed netlists of both levels; a stuck cell planted in one memory is reported at that memory alone, in five runs over every memory kind | `make bist-check-cluster` on `cluster-route-2` |
+| Coverage, mutants | the sign-off command's bars | partition 98.6% lines, 96.7% of mutants; cluster 99.2% lines, 90.0% of mutants | `signoff-partition-3`, `signoff-cluster-3` |
 
-Figures come from the runs recorded in `runs/`, on the commit that adds this
-table. Figures that involve the memories rest on their typical-only timing
-views and on the power that the specification assumes for them, so they are
-estimates.
+Figures come from the runs recorded in `runs/`, on the builds of commits
+d97aa20 (partition) and f298b82 (cluster); later commits change neither
+layout. Figures that involve the memories rest on their typical-only
+timing views and on the power that the specification assumes for them, so
+they are estimates. The partition's figures come from a bench that the
+later runs changed: its workload run now gives 396 pixels per kcycle, which
+the next whole run of the partition will record.
 
 ## Building
 
@@ -59,12 +71,17 @@ flow and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench and mutant checks of both levels; the partition through routing and the cluster through placement with their checks; the early constraint checks; the four-state reset checks; and the equivalence of the placed partition with its RTL |
-| `make place`, `make route`, `make gds` | the partition through one stage |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks of both levels; the partition through routing and the cluster through placement with their checks; the early constraint checks; the four-state reset checks; and the equivalence of the placed partition with its RTL |
+| `make place`, `make route`, `make gds`, `make views` | the partition through one stage; its LEF and its timing views, one corner a session |
 | `make cluster-place`, `make cluster-route`, `make cluster-gds` | the cluster through one stage |
-| `make ir-grid` | the grid-only IR run of the top, with maps per rail |
+| `make signoff` | both levels to GDS, the sign-off command on each level, then the project's own checks on the final netlists and layouts (outside CI; the cluster's run takes over an hour) |
+| `make flat-timing` | setup and hold across the hierarchy at SS and FF, with every partition's SPEF under its instance |
+| `make scan-check-partition`, `make scan-check-cluster` | scan shift through every chain (final netlists with `PARTITION_NETLIST`, `CLUSTER_NETLIST`) |
+| `make bist-check-cluster` | the memory BIST of all 40 macros on the final netlists, and a planted fault reported at its memory |
+| `make xcheck-partition`, `make xcheck-cluster` | the four-state reset simulation |
+| `make floorplan-check` | the placed levels against the floorplan and scan targets |
+| `make ir-grid`, `make ir-hier` | the top's grid-only IR run; the IR run with each partition's own grid fed at the top's vias, with maps per rail |
 | `make model` | the Murphi model of the snapshot ring and the merger (needs `rumur`) |
-| `make scan-check-partition` | scan shift through every chain of the placed partition |
 
 A stage is redone when the content of its inputs changes. `tools/` holds
 everything that is specific to one tool.
