@@ -44,6 +44,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# super-low-Vt share of the logic cells, fill, decap and taps left out
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {$logic_cells ? double($slvt_cells) / $logic_cells : 1.0}]
+judge slvt_share [expr {$logic_cells > 0 && $slvt_share <= 0.35}] \
+    [format "%d of %d logic cells, %.1f%%" $slvt_cells $logic_cells [expr {100 * $slvt_share}]]
+
 if {$::env(BLOCK) eq "cabac_partition"} {
     set target_utilization 0.53
     if {[info exists ::env(FLOORPLAN_UTILIZATION)]} {

@@ -43,7 +43,7 @@ the mutants that no port shows, each with its reason.
 | Top cells of its own | about 10,000 planned | 5,913 synthesized | `signoff-cluster-3` |
 | Partition utilization | 53%, near square | 53% at the floorplan (106.27 x 106.38 um), 59% placed | `signoff-partition-3` |
 | Top channels | at most 12 um | 10.8 um | `cluster-route-2` |
-| SLVT share | at most 35% of cells | partition 2.5%, top 0.0% of placed cells | `place-3` |
+| SLVT share | at most 35% of cells | partition 3.5%, top 10.0% of placed logic cells | `make floorplan-check` on `cluster-route-2` |
 | Static IR drop, partition | 0.4% at peak (0.5% at 1.25x) | 0.32% at 40.9 mW; fed only at the top's vias 0.48% at 1.25x | `signoff-partition-3`, `ir-hier-1` |
 | Static IR drop, top | 2.0% at peak (2.5% at 1.25x) | 1.63% at 331 mW; with the partitions' grids 2.48% in all (VDD, P5) at 1.25x, against 3.0% for both levels | `signoff-cluster-3`, `ir-hier-1` |
 | Power | none stated | partition 40.9 mW, cluster 331.3 mW in the workload run at TT | `signoff-partition-3`, `signoff-cluster-3` |
