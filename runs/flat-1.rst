@@ -14,18 +14,24 @@ eight instances take their SPEF, and writes the annotation report beside its
 paths. 69 drivers stay unannotated and 16 partly so; which nets they drive
 was not listed in this run.
 
-.. list-table:: Build of commit ac2e359 (partition route and cluster route of that commit)
+.. list-table:: Builds of commit ac2e359 (cluster layout of d97aa20) and f298b82
    :header-rows: 1
 
    * - Corner
-     - Setup (ps)
-     - Hold (ps)
+     - Setup (ps), ac2e359
+     - Hold (ps), ac2e359
+     - Setup (ps), f298b82
+     - Hold (ps), f298b82
    * - SS
+     - +33.4
+     - +22.6
      - +33.4
      - +22.6
    * - FF
      - +298.4
      - +5.8
+     - +284.8
+     - +6.6
 
 The worst hold path at both corners is a scan input inside a partition
 (``u_bin_queue.entry[1][55]`` to ``entry[0][60]``), held apart by clock

@@ -38,7 +38,7 @@ the mutants that no port shows, each with its reason.
 |---|---|---|---|
 | Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps | `signoff-partition-3` |
 | Core clock, cluster | same | setup +11.7 ps, hold +6.3 ps | `signoff-cluster-3` |
-| Cluster across the hierarchy | setup and hold met flat | setup +33.4 ps, hold +22.6 ps at SS; +298.4 ps, +5.8 ps at FF | `flat-1` |
+| Cluster across the hierarchy | setup and hold met flat | setup +33.4 ps, hold +22.6 ps at SS; +284.8 ps, +6.6 ps at FF | `flat-1` (layout of f298b82) |
 | Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 (plan corrected to about 33,000) | `lanes`, `signoff-partition-3` |
 | Top cells of its own | about 10,000 planned | 5,913 synthesized | `signoff-cluster-3` |
 | Partition utilization | 53%, near square | 53% at the floorplan (106.27 x 106.38 um), 59% placed | `signoff-partition-3` |
