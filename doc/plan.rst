@@ -516,19 +516,21 @@ global placement, and no chain ends on a synchronizer's first stage.
      - Content
    * - partition
      - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
-     - one chain per vertical strip of the partition, about 625 flops each
+     - one chain per vertical strip of the partition, 827 or 828 flops each
    * - top, ``clk``
      - 16 (``scan_in[15:0]``)
-     - chain 4m + k passes through partition chains 2k and 2k+1 of the north
-       and the south partition of column m, and a share of the top's own
-       ``clk`` registers, about 2,650 flops, balanced within 10%
+     - chain c passes through chains 4(c mod 2) to 4(c mod 2) + 3 of
+       partition c / 2, and then through half of the top's own ``clk``
+       registers nearest that partition, 3,416 or 3,417 flops
    * - top, ``reg_clk``
      - 1 (``scan_in[16]``)
      - the register port's ``reg_clk`` registers alone
 
-Column m is 0 for P0 and P7, 1 for P1 and P6, 2 for P2 and P5 and 3 for P3
-and P4. Shift runs at 100 MHz with both resets held high, so a full load of
-the longest chain takes about 27 us. Clock gating uses the kit's ICG behind
+The cluster RTL wires each top chain through its four partition chains, so
+that the partitions' scan inputs are the same in the RTL and in the layout.
+Layout places the top's own flops between the last partition chain and the
+scan output. Shift runs at 100 MHz with both resets held high, so a full load of
+the longest chain takes about 34 us. Clock gating uses the kit's ICG behind
 the ``clock_gate`` wrapper, with ``scan_en`` on its test enable.
 
 Memory BIST runs march C- (10 operations per word) over all 40 macros. Each
