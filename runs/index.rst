@@ -183,3 +183,12 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 128,540 core
+   * - `signoff-partition-4 <signoff-partition-4.rst>`_
+     - partition
+     - sign-off, new bench
+     - +30.8
+     - 0
+     - +7.2
+     -
+     - pass
+     - 10,851 core

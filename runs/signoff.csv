@@ -15,9 +15,9 @@ cabac_cluster,setup_slack_ns,0.011728
 cabac_cluster,synth_cells,5913
 cabac_cluster,timed_endpoints,11198
 cabac_cluster,wire_length_um,442625
-cabac_partition,bench_busy_end_ns,113395
-cabac_partition,bench_busy_start_ns,10985
-cabac_partition,bench_pixels_per_kcycle,401
+cabac_partition,bench_busy_end_ns,114990
+cabac_partition,bench_busy_start_ns,11078
+cabac_partition,bench_pixels_per_kcycle,396
 cabac_partition,cell_area_um2,5455.15
 cabac_partition,core_area_um2,10850.6
 cabac_partition,die_area_um2,11305.2
@@ -25,7 +25,7 @@ cabac_partition,excepted_endpoints,0
 cabac_partition,exceptions,2
 cabac_partition,hold_slack_ns,0.007157
 cabac_partition,period_ns,1.005
-cabac_partition,power_mw,40.8687
+cabac_partition,power_mw,40.8595
 cabac_partition,setup_slack_ns,0.030802
 cabac_partition,synth_cells,33468
 cabac_partition,timed_endpoints,27258

@@ -24,7 +24,8 @@ freeze" derives the outlines that 53% utilization gives: the partition is
 synthesized at full size, placed on their designed floorplans, routed and
 streamed to GDS with their hand-off views. The partition passes its whole
 sign-off run from a clean build, SIGNOFF PASS with 29 checks
-(`runs/signoff-partition-3.rst`), and the cluster's whole run on the routed
+(`runs/signoff-partition-3.rst`) and again with the bench's new runs
+(`runs/signoff-partition-4.rst`), and the cluster's whole run on the routed
 partitions' views and GDS ends in SIGNOFF PASS with 29 checks
 (`runs/signoff-cluster-3.rst`). Flat timing across the hierarchy, scan shift
 through every chain, the BIST of all 40 memories and the hierarchical IR run
@@ -36,32 +37,30 @@ the mutants that no port shows, each with its reason.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps | `signoff-partition-3` |
+| Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps | `signoff-partition-4` |
 | Core clock, cluster | same | setup +11.7 ps, hold +6.3 ps | `signoff-cluster-3` |
 | Cluster across the hierarchy | setup and hold met flat | setup +33.4 ps, hold +22.6 ps at SS; +284.8 ps, +6.6 ps at FF | `flat-1` (layout of f298b82) |
 | Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 (plan corrected to about 33,000) | `lanes`, `signoff-partition-3` |
 | Top cells of its own | about 10,000 planned | 5,913 synthesized | `signoff-cluster-3` |
-| Partition utilization | 53%, near square | 53% at the floorplan (106.27 x 106.38 um), 59% placed | `signoff-partition-3` |
+| Partition utilization | 53%, near square | 53% at the floorplan (106.27 x 106.38 um), 59% placed | `make floorplan-check` on `cluster-route-2` |
 | Top channels | at most 12 um | 10.8 um | `cluster-route-2` |
 | SLVT share | at most 35% of cells | partition 3.5%, top 10.0% of placed logic cells | `make floorplan-check` on `cluster-route-2` |
 | Static IR drop, partition | 0.4% at peak (0.5% at 1.25x) | 0.32% at 40.9 mW; fed only at the top's vias 0.48% at 1.25x | `signoff-partition-3`, `ir-hier-1` |
 | Static IR drop, top | 2.0% at peak (2.5% at 1.25x) | 1.63% at 331 mW; with the partitions' grids 2.48% in all (VDD, P5) at 1.25x, against 3.0% for both levels | `signoff-cluster-3`, `ir-hier-1` |
-| Power | none stated | partition 40.9 mW, cluster 331.3 mW in the workload run at TT | `signoff-partition-3`, `signoff-cluster-3` |
-| Partition throughput | 275 pixels per kcycle | 401 | `signoff-partition-3` (bench `test=workload`) |
+| Power | none stated | partition 40.9 mW, cluster 331.3 mW in the workload run at TT | `signoff-partition-4`, `signoff-cluster-3` |
+| Partition throughput | 275 pixels per kcycle | 396 | `signoff-partition-4` (bench `test=workload`) |
 | Cluster throughput | 2,000 pixels per kcycle | 3,158 | `signoff-cluster-3` (bench `test=workload`) |
 | Clock tree, partition | slew at most 60 ps at TT | 24 ps; latency 256 ps at SS, skew 20 ps | `signoff-partition-2`, `signoff-partition-3` |
 | Clock tree, cluster | slew at most 60 ps at TT | 24 ps; latency 591 ps at SS, skew 26 ps | `signoff-cluster-3` |
 | Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts on the routed netlists of both levels | `cluster-route-2` |
 | Memory BIST | all 40 macros, shown on the final netlist | all 40 pass on the routed netlists of both levels; a stuck cell planted in one memory is reported at that memory alone, in five runs over every memory kind | `make bist-check-cluster` on `cluster-route-2` |
-| Coverage, mutants | the sign-off command's bars | partition 98.6% lines, 96.7% of mutants; cluster 99.2% lines, 90.0% of mutants | `signoff-partition-3`, `signoff-cluster-3` |
+| Coverage, mutants | the sign-off command's bars | partition 99.6% lines, 96.7% of mutants; cluster 99.2% lines, 90.0% of mutants | `signoff-partition-4`, `signoff-cluster-3` |
 
 Figures come from the runs recorded in `runs/`, on the builds of commits
 d97aa20 (partition) and f298b82 (cluster); later commits change neither
 layout. Figures that involve the memories rest on their typical-only
 timing views and on the power that the specification assumes for them, so
-they are estimates. The partition's figures come from a bench that the
-later runs changed: its workload run now gives 396 pixels per kcycle, which
-the next whole run of the partition will record.
+they are estimates.
 
 ## Building
 
