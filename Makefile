@@ -182,7 +182,10 @@ $(CLUSTER)/pnr/3_place.png: PICTURE_RESOLUTION = 0.5
 %/3_place.png: %/3_place.odb flow/picture.tcl
 	DEF=$*/3_place.def PICTURE=$@ PICTURE_LAYERS="M5 M6" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) $(PICTURE_RUN) flow/picture.tcl > $*/picture.log 2>&1
-pictures: $(PARTITION)/pnr/3_place.png $(CLUSTER)/pnr/3_place.png
+$(CLUSTER)/pnr/6_final.png: $(CLUSTER)/pnr/5_route.odb flow/picture.tcl
+	DEF=$(CLUSTER)/pnr/6_final.def PICTURE=$@ PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_RESOLUTION=0.5 \
+		EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) $(PICTURE_RUN) flow/picture.tcl > $(CLUSTER)/pnr/picture_final.log 2>&1
+pictures: $(PARTITION)/pnr/3_place.png $(CLUSTER)/pnr/3_place.png $(CLUSTER)/pnr/6_final.png
 
 FORCE:
 

@@ -52,3 +52,8 @@ check across the hierarchy (``flat-1``) covers the paths inside them. The
 mutant survivors are those listed in ``signoff/pending``. About 1,100 of the
 die's 1,378 DRC windows have not been read in any run, since the command
 samples a fifth of them.
+
+.. image:: cluster_route.png
+
+The routed cluster on M4 to M7 (``make pictures``, the top's M5 to M7 straps
+over the partitions and the spine, the PLL keep-out at the south edge).
