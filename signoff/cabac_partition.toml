@@ -17,21 +17,14 @@ sdc = ["constraints/cabac_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/cabac_partition.shift.sdc"]
 
-# the partition's own port budgets, derived in the plan from the top's wiring;
+# the partition's own port budgets, derived in the plan from the top's wiring; the first
+# entry that matches a port binds it, so the named groups stand ahead of "*";
 # the scan ports are held still by the tester outside the shift mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.05]
 output_ns = [0.0, 0.05]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 2
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
@@ -46,6 +39,14 @@ load_ff = 2
 name = ["syn_ready", "rate_req_ready", "rate_rsp_valid", "rate_rsp_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
