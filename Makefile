@@ -16,7 +16,7 @@ CLUSTER := $(BUILD)/cabac_cluster
 VIEWS := $(PARTITION)/views
 
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
-	pictures floorplan-check flat-timing equiv early bench ci signoff clean FORCE
+	pictures floorplan-check flat-timing equiv early bench ci signoff eco cluster-eco clean FORCE
 all: place cluster-place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -78,20 +78,31 @@ $(PARTITION)/route.inputs: $(PARTITION)/pnr/4_cts.odb flow/route.tcl FORCE
 
 $(PARTITION)/pnr/5_route.odb: $(PARTITION)/route.inputs
 	$(PARTITION_LAYOUT) $(LAYOUT_RUN) flow/route.tcl > $(dir $@)5_route.log 2>&1 || (tail -20 $(dir $@)5_route.log; exit 1)
-	@cat $(dir $@)6_final_wns.rpt
+	@cat $(dir $@)5_route_wns.rpt
 
-$(PARTITION)/pnr/6_final.gds: $(PARTITION)/pnr/5_route.odb flow/gds.tcl
+# partition: repair on the extracted wires of the routed database, touched nets rerouted
+ECO_MARGINS = ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=5
+$(PARTITION)/eco.inputs: STAMP_SETTINGS = $(ECO_MARGINS)
+$(PARTITION)/eco.inputs: $(PARTITION)/pnr/5_route.odb flow/eco.tcl FORCE
+	$(stamp)
+
+$(PARTITION)/pnr/6_final.odb: $(PARTITION)/eco.inputs
+	$(PARTITION_LAYOUT) $(ECO_MARGINS) $(LAYOUT_RUN) flow/eco.tcl > $(dir $@)6_eco.log 2>&1 || (tail -20 $(dir $@)6_eco.log; exit 1)
+	@grep -h "^eco:" $(dir $@)6_eco.log
+
+$(PARTITION)/pnr/6_final.gds: $(PARTITION)/pnr/6_final.odb flow/gds.tcl
 	$(PARTITION_LAYOUT) $(LAYOUT_RUN) flow/gds.tcl > $(dir $@)6_gds.log 2>&1 || (tail -20 $(dir $@)6_gds.log; exit 1)
 
 cts: $(PARTITION)/pnr/4_cts.odb
 route: $(PARTITION)/pnr/5_route.odb
+eco: $(PARTITION)/pnr/6_final.odb
 gds: $(PARTITION)/pnr/6_final.gds
 
 # partition: abstract and timing views of the routed partition, one corner a session,
 # from constraints without the input drivers
-$(VIEWS)/cabac_partition_%.lib: $(PARTITION)/pnr/5_route.odb flow/views.tcl $(PARTITION_SDC)
+$(VIEWS)/cabac_partition_%.lib: $(PARTITION)/pnr/6_final.odb flow/views.tcl $(PARTITION_SDC)
 	@mkdir -p $(dir $@)
-	$(PARTITION_LAYOUT) CORNERS=$* VIEW_STAGE=5_route SPEF=$(abspath $(PARTITION)/pnr/6_final.spef) \
+	$(PARTITION_LAYOUT) CORNERS=$* VIEW_STAGE=6_final SPEF=$(abspath $(PARTITION)/pnr/6_final.spef) \
 		VIEW_DIR=$(abspath $(VIEWS)) TIMING_VIEW=1 \
 		$(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
 $(VIEWS)/cabac_partition.lef: $(VIEWS)/cabac_partition_slow.lib
@@ -158,14 +169,23 @@ $(CLUSTER)/route.inputs: $(CLUSTER)/pnr/4_cts.odb flow/route.tcl FORCE
 
 $(CLUSTER)/pnr/5_route.odb: $(CLUSTER)/route.inputs
 	$(CLUSTER_LAYOUT) $(LAYOUT_RUN) flow/route.tcl > $(dir $@)5_route.log 2>&1 || (tail -20 $(dir $@)5_route.log; exit 1)
-	@cat $(dir $@)6_final_wns.rpt
+	@cat $(dir $@)5_route_wns.rpt
 
-$(CLUSTER)/pnr/6_final.gds: $(CLUSTER)/pnr/5_route.odb $(PARTITION)/pnr/6_final.gds flow/gds.tcl
+$(CLUSTER)/eco.inputs: STAMP_SETTINGS = $(ECO_MARGINS)
+$(CLUSTER)/eco.inputs: $(CLUSTER)/pnr/5_route.odb flow/eco.tcl FORCE
+	$(stamp)
+
+$(CLUSTER)/pnr/6_final.odb: $(CLUSTER)/eco.inputs
+	$(CLUSTER_LAYOUT) $(ECO_MARGINS) $(LAYOUT_RUN) flow/eco.tcl > $(dir $@)6_eco.log 2>&1 || (tail -20 $(dir $@)6_eco.log; exit 1)
+	@grep -h "^eco:" $(dir $@)6_eco.log
+
+$(CLUSTER)/pnr/6_final.gds: $(CLUSTER)/pnr/6_final.odb $(PARTITION)/pnr/6_final.gds flow/gds.tcl
 	$(CLUSTER_LAYOUT) EXTRA_GDS=$(abspath $(PARTITION)/pnr/6_final.gds) $(LAYOUT_RUN) flow/gds.tcl \
 		> $(dir $@)6_gds.log 2>&1 || (tail -20 $(dir $@)6_gds.log; exit 1)
 
 cluster-cts: $(CLUSTER)/pnr/4_cts.odb
 cluster-route: $(CLUSTER)/pnr/5_route.odb
+cluster-eco: $(CLUSTER)/pnr/6_final.odb
 cluster-gds: $(CLUSTER)/pnr/6_final.gds
 
 synth: $(PARTITION)/synth/synth.v
@@ -182,7 +202,7 @@ $(CLUSTER)/pnr/3_place.png: PICTURE_RESOLUTION = 0.5
 %/3_place.png: %/3_place.odb flow/picture.tcl
 	DEF=$*/3_place.def PICTURE=$@ PICTURE_LAYERS="M5 M6" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) $(PICTURE_RUN) flow/picture.tcl > $*/picture.log 2>&1
-$(CLUSTER)/pnr/6_final.png: $(CLUSTER)/pnr/5_route.odb flow/picture.tcl
+$(CLUSTER)/pnr/6_final.png: $(CLUSTER)/pnr/6_final.odb flow/picture.tcl
 	DEF=$(CLUSTER)/pnr/6_final.def PICTURE=$@ PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_RESOLUTION=0.5 \
 		EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) $(PICTURE_RUN) flow/picture.tcl > $(CLUSTER)/pnr/picture_final.log 2>&1
 pictures: $(PARTITION)/pnr/3_place.png $(CLUSTER)/pnr/3_place.png $(CLUSTER)/pnr/6_final.png
@@ -222,7 +242,7 @@ equiv: $(PARTITION)/pnr/3_place.odb
 
 # setup and hold across the hierarchy, flat, one corner a session
 FLAT := $(BUILD)/checks/flat
-flat-timing: $(CLUSTER)/pnr/5_route.odb $(PARTITION)/pnr/5_route.odb checks/flat_timing.tcl
+flat-timing: $(CLUSTER)/pnr/6_final.odb $(PARTITION)/pnr/6_final.odb checks/flat_timing.tcl
 	@mkdir -p $(FLAT)
 	set -e; for corner in slow fast; do \
 		CORNER=$$corner OUT_DIR=$(abspath $(FLAT)) SDC=$(abspath constraints/cabac_cluster.func.sdc) \

@@ -36,11 +36,8 @@ filler_placement $fillers
 global_connect
 check_placement
 write_db $out_dir/5_route.odb
-write_def $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
-report_worst_slack -max > $out_dir/6_final_wns.rpt
-report_worst_slack -min >> $out_dir/6_final_wns.rpt
-report_tns >> $out_dir/6_final_wns.rpt
+report_worst_slack -max > $out_dir/5_route_wns.rpt
+report_worst_slack -min >> $out_dir/5_route_wns.rpt
+report_tns >> $out_dir/5_route_wns.rpt
