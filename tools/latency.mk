@@ -1,0 +1,67 @@
+# Snapshot move latency and the same-context bin rate, timed at the macros'
+# pins by the function benches with their probes bound in. The sign-off
+# command's bench runs leave the probes out, because a bench there may not reach
+# inside the design.
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+LATENCY := $(BUILD)/latency
+LATENCY_SEED ?= 1
+LATENCY_TIME_LIMIT ?= 1800
+LATENCY_THREADS ?= 4
+LATENCY_PARTITION_NETLIST ?= $(BUILD)/cabac_partition/pnr/6_final.v
+LATENCY_CLUSTER_NETLIST ?= $(BUILD)/cabac_cluster/pnr/6_final.v
+LATENCY_CLUSTER_TEST ?= ring
+LATENCY_OPTIONS ?=
+
+LATENCY_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+LATENCY_CELLS := $(wildcard $(LATENCY_KIT)/asap7sc7p5t_*.v) $(LATENCY_KIT)/empty.v
+LATENCY_MACROS := $(wildcard sim/*.sv)
+LATENCY_PACKAGES := model/cabac_model_pkg.sv tb/cabac_stimulus_pkg.sv tb/cabac_check_pkg.sv tb/cabac_link_pkg.sv
+LATENCY_PARTITION_BENCH := $(LATENCY_PACKAGES) tb/cabac_partition_tb.sv tb/bin_queue_probe.sv
+LATENCY_CLUSTER_BENCH := $(LATENCY_PACKAGES) tb/cabac_cluster_tb.sv tb/snapshot_probe.sv
+LATENCY_RUN = timeout $(LATENCY_TIME_LIMIT) $(SIMULATION_RUN) --seed $(LATENCY_SEED) --threads $(LATENCY_THREADS) \
+	--build-threads $(LATENCY_THREADS)
+
+.PHONY: latency latency-rtl latency-netlist
+
+# file lists: rtl, or the final netlists with the kit's cell models
+$(LATENCY)/rtl_partition.f: rtl/cabac_partition.f FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(shell cat rtl/cabac_partition.f) $(LATENCY_MACROS) $(LATENCY_PARTITION_BENCH) > $@
+
+$(LATENCY)/rtl_cluster.f: rtl/cabac_cluster.f FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' $(shell cat rtl/cabac_cluster.f) $(LATENCY_MACROS) $(LATENCY_CLUSTER_BENCH) > $@
+
+$(LATENCY)/vt_cells.v: tests/scan/cells/vt_variants.py $(LATENCY_CELLS)
+	@mkdir -p $(dir $@)
+	python3 tests/scan/cells/vt_variants.py $@ $(LATENCY_CELLS)
+
+$(LATENCY)/netlist_partition.f: $(LATENCY_PARTITION_NETLIST) $(LATENCY)/vt_cells.v FORCE
+	@printf '%s\n' rtl/common/cabac_pkg.sv $(LATENCY_PARTITION_BENCH) $(LATENCY_PARTITION_NETLIST) $(LATENCY_MACROS) > $@
+	@printf -- '-v %s\n' $(LATENCY_CELLS) $(LATENCY)/vt_cells.v >> $@
+
+$(LATENCY)/netlist_cluster.f: $(LATENCY_CLUSTER_NETLIST) $(LATENCY_PARTITION_NETLIST) $(LATENCY)/vt_cells.v FORCE
+	@printf '%s\n' rtl/common/cabac_pkg.sv $(LATENCY_CLUSTER_BENCH) $(LATENCY_CLUSTER_NETLIST) $(LATENCY_PARTITION_NETLIST) \
+		$(LATENCY_MACROS) > $@
+	@printf -- '-v %s\n' $(LATENCY_CELLS) $(LATENCY)/vt_cells.v >> $@
+
+# one bench run with its probes: file list, top, test, log, more options
+define latency_run
+	$(LATENCY_RUN) -f $(1) --top $(2) +test=$(3) +latency $(LATENCY_OPTIONS) $(5) > $(4) 2>&1 || (tail -30 $(4); exit 1)
+	@grep -q "^BENCH PASS" $(4) || (grep "BENCH FAIL" $(4) | head -20; exit 1)
+	@grep -E "^(forwarding|snapshot latency):" $(4)
+endef
+
+# the partition's stall run ends in the directed same-context run
+latency-rtl: $(LATENCY)/rtl_partition.f $(LATENCY)/rtl_cluster.f
+	$(call latency_run,$(LATENCY)/rtl_partition.f,cabac_partition_tb,stall,$(LATENCY)/rtl_partition.log)
+	$(call latency_run,$(LATENCY)/rtl_cluster.f,cabac_cluster_tb,$(LATENCY_CLUSTER_TEST),$(LATENCY)/rtl_cluster.log)
+
+latency-netlist: $(LATENCY)/netlist_partition.f $(LATENCY)/netlist_cluster.f
+	$(call latency_run,$(LATENCY)/netlist_partition.f,cabac_partition_tb,stall,$(LATENCY)/netlist_partition.log,-nospecify)
+	$(call latency_run,$(LATENCY)/netlist_cluster.f,cabac_cluster_tb,$(LATENCY_CLUSTER_TEST),$(LATENCY)/netlist_cluster.log,-nospecify)
+
+latency: latency-rtl latency-netlist
+
+FORCE:
