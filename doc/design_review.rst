@@ -140,10 +140,12 @@ chapters made. The fixes are in the plan and the interface chapter.
      - The plan counted about 190 states in 48 snapshot words. The enabled
        Main-profile tools have 151, in 38 words.
      - low
-     - Plan figures changed. A move takes 43 of its 54 cycles, and the copy
-       hold is at most 38 cycles.
+     - Plan figures changed. A move takes 42 of its 54 cycles (43 in the
+       first count, which took the macro read as a stage of its own), and the
+       copy hold is at most 38 cycles.
      - ``cabac_cluster_tb +test=pictures`` (every sync row loads a
-       snapshot and every substream is decoded), ``make model``
+       snapshot and every substream is decoded), ``make model``,
+       ``make latency`` (every move timed, worst 42 cycles)
 
 Results
 -------

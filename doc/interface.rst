@@ -527,8 +527,11 @@ starts with one credit after reset. The receiver sends a credit pulse after
 the snapshot has been loaded into its live contexts, or after it has dropped
 a snapshot whose tag was wrong.
 
-A move takes 43 cycles from the first read of the outgoing macro to the last
-write of the incoming one: 38 reads and five register and memory stages.
+A move takes 42 cycles from the first read of the outgoing macro to the last
+write of the incoming one, both cycles counted: 38 reads and four stages after
+the last (output port register, top relay register, input port register and
+macro write). The macro gives its data on the edge that takes the read, so the
+read is no stage of its own. A move must end within 54 cycles.
 
 BIST
 ----

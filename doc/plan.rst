@@ -93,10 +93,11 @@ has 7 bits, so the live array and the shadow copy hold 1,057 flops each.
 A snapshot packs four states to a 28-bit word, so 151 states fill 38 words and
 leave one slot unused. A move counts from the first read of the outgoing macro
 to the last write of the incoming one. It takes 38 reads on consecutive cycles
-and five stages after the last (macro read, output port register, top relay
-register, input port register, macro write), so the last word is written in
-cycle 43 of the 54 allowed. The top keeps one relay register per hop. The
-11 spare cycles are margin, not room for more stages.
+and four stages after the last (output port register, top relay register,
+input port register, macro write), so the last word is written in cycle 42 of
+the 54 allowed. The macro returns the read data on the edge that takes the
+address, so its read adds no stage. The top keeps one relay register per hop.
+The 12 spare cycles are margin, not room for more stages.
 
 While the shadow is being copied into the outgoing macro, the coder holds at
 the next CTU start, so the shadow is never retaken during a copy. The hold
@@ -564,7 +565,7 @@ Margins
      - about 350 ps
      - 975 ps
    * - snapshot move
-     - 43 cycles
+     - 42 cycles
      - 54 cycles
    * - spine wires
      - about 460
