@@ -410,8 +410,8 @@ partitions, 380 wires, cross each north-row partition on M7, against about
 Clocking
 --------
 
-The ``clk`` pin sits on the south edge in the 2 um between the keep-out and
-P5. The clock runs north through the space above the keep-out to the root
+The ``clk`` pin sits on the south edge in the gap between P6 and the
+keep-out, 2 to 6 um west of the keep-out. The clock runs north through the space above the keep-out to the root
 buffer at the center of the spine (234, 110). From there an H-tree along the
 spine branches to the two halves of the spine (x = 117 and 351), then to the
 four partition columns, where each leaf drives the ``clk`` pins of the north
@@ -464,16 +464,16 @@ activity of the logic, and the README's results table gives the measured peak.
        straps and onto the top's own M5 and M6 straps. M1 and M2 rails cover
        the spine and the strips.
 
-Bumps sit on a 50 um pitch, 10 columns by 4 rows at x = 9 + 50i and
-y = 39 + 50j. A site is VDD when i + j is even and VSS otherwise, so the rails
-alternate along every row and column. The four sites at j = 0 and i = 3 to 6
-(x = 159 to 309) lie over and beside the keep-out and carry the PLL's own
-supply. They take two sites of each rail and feed nothing of the cluster. The
-remaining 36 sites give 18 VDD and 18 VSS bumps. P6 and P5 each lose one of
-the four sites above them, and P5 keeps only one VDD site, so its VDD current
-comes partly from bumps 50 to 100 um away over M8 and M9. Each bump feeds the
-grid over its whole pad, so the IR analysis places several sources under each
-pad.
+Bumps sit on a 50 um pitch, 10 columns by 5 rows centred on the die, at
+x = 35.28 + 50i and y = 25 + 50j. A site is VDD when i + j is even and VSS
+otherwise, so the rails alternate along every row and column. The four sites
+at i = 4 and 5 (x = 235.28 and 285.28) and j = 0 and 1 lie over and beside
+the keep-out and carry the PLL's own supply. They take two sites of each rail
+and feed nothing of the cluster. The remaining 46 sites give 23 VDD and 23 VSS
+bumps. P6 and P5, beside the keep-out, lose the sites nearest it, so part of
+their current comes from bumps 50 to 100 um away over M8 and M9. Each bump
+feeds the grid over its whole pad, so the IR analysis places several sources
+under each pad.
 
 The limit is 3% per rail at 1.25 times peak power, at each level. Drops of
 the two levels add, so the limit is shared.

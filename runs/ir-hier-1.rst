@@ -1,7 +1,7 @@
 Hierarchical IR drop of the cluster
 ===================================
 
-The routed cluster's grid was fed from its 18 VDD and 18 VSS bumps as in the
+The routed cluster's grid was fed from its 23 VDD and 23 VSS bumps as in the
 grid-only run, at 16 points under each pad. Each partition drew 1.25 times
 the 40.87 mW that its sign-off workload run measured (28.71 mW of it in the
 memories), and the top's own cells drew 1.25 times their timing power, 8.03
