@@ -6,8 +6,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 -include tools/checks.mk
+-include tools/latency.mk
 -include mk/model.mk
 -include mk/ir.mk
+-include mk/handoff.mk
 
 PARTITION_FILES := $(shell cat rtl/cabac_partition.f)
 CLUSTER_FILES := $(shell cat rtl/cabac_cluster.f)
@@ -16,7 +18,8 @@ CLUSTER := $(BUILD)/cabac_cluster
 VIEWS := $(PARTITION)/views
 
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
-	pictures floorplan-check flat-timing equiv early bench ci signoff eco cluster-eco clean FORCE
+	pictures floorplan-check floorplan-check-partition floorplan-check-cluster flat-timing equiv early \
+	bench bench-partition bench-cluster ci signoff eco cluster-eco bump-sources clean FORCE
 all: place cluster-place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -196,6 +199,11 @@ cluster-floorplan: $(CLUSTER)/pnr/2_floorplan.odb
 cluster-place: $(CLUSTER)/pnr/3_place.odb
 ir-grid: $(CLUSTER)/pnr/ir_grid.txt
 
+# the sign-off command's power sources: the M9 straps of each rail under its bumps, for
+# the die in the cluster's floorplan log; the file is committed
+bump-sources:
+	tclsh flow/cabac_cluster/bump_sources.tcl 520.56 259.74 29.62 32.32 5.4 > signoff/cabac_cluster.bumps.toml
+
 # pictures of the placed levels
 $(PARTITION)/pnr/3_place.png: PICTURE_RESOLUTION = 0.15
 $(CLUSTER)/pnr/3_place.png: PICTURE_RESOLUTION = 0.5
@@ -215,25 +223,29 @@ clean:
 # checks of the placed levels: constraints, macros, supplies, floorplan and scan targets
 PLACED_CHECK = FLOW_LOG=$(abspath $(1)/pnr/3_place.log) $(LAYOUT_RUN) checks/placed.tcl > $(1)/pnr/placed_check.log 2>&1 \
 	|| (grep -E "^FAIL|Error" $(1)/pnr/placed_check.log; exit 1)
-FLOORPLAN_CHECK = BLOCK=$(2) DEF=$(abspath $(1)) EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) \
+FLOORPLAN_CHECK = BLOCK=$(2) DEF=$(abspath $(1)) $(if $(filter cabac_cluster,$(2)),EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef)) \
 	PARTITION_CHAIN_LENGTHS="$$(sed -n 's/^scan: chain [0-9]* holds \([0-9]*\) flops/\1/p' $(PARTITION)/pnr/3_place.log)" \
 	$(PICTURE_RUN) checks/floorplan.tcl
-floorplan-check: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/pnr/3_place.odb
+floorplan-check-partition: $(PARTITION)/pnr/3_place.odb
 	$(PARTITION_LAYOUT) $(call PLACED_CHECK,$(PARTITION))
 	@grep "placed:" $(PARTITION)/pnr/placed_check.log
-	$(CLUSTER_LAYOUT) $(call PLACED_CHECK,$(CLUSTER))
-	@grep "placed:" $(CLUSTER)/pnr/placed_check.log
 	$(call FLOORPLAN_CHECK,$(PARTITION)/pnr/3_place.def,cabac_partition) > $(PARTITION)/pnr/floorplan_check.log 2>&1 \
 		|| (grep -E "^FAIL|Error" $(PARTITION)/pnr/floorplan_check.log; exit 1)
 	@grep "floorplan:" $(PARTITION)/pnr/floorplan_check.log
-	$(call FLOORPLAN_CHECK,$(CLUSTER)/pnr/3_place.def,cabac_cluster) > $(CLUSTER)/pnr/floorplan_check.log 2>&1 \
-		|| (grep -E "^FAIL|Error" $(CLUSTER)/pnr/floorplan_check.log; exit 1)
-	@grep "floorplan:" $(CLUSTER)/pnr/floorplan_check.log
 	@# the check must fail on a bad input: the bin queue turned to face the west edge
 	sed '/ fakeregfile_128x64 /s/ FN ;/ N ;/' $(PARTITION)/pnr/3_place.def > $(PARTITION)/pnr/turned_macro.def
 	@if $(call FLOORPLAN_CHECK,$(PARTITION)/pnr/turned_macro.def,cabac_partition) > $(PARTITION)/pnr/floorplan_bad.log 2>&1; then \
 		echo "floorplan check passed a turned macro"; exit 1; fi
 	@grep "^FAIL: macro" $(PARTITION)/pnr/floorplan_bad.log
+
+floorplan-check-cluster: $(CLUSTER)/pnr/3_place.odb
+	$(CLUSTER_LAYOUT) $(call PLACED_CHECK,$(CLUSTER))
+	@grep "placed:" $(CLUSTER)/pnr/placed_check.log
+	$(call FLOORPLAN_CHECK,$(CLUSTER)/pnr/3_place.def,cabac_cluster) > $(CLUSTER)/pnr/floorplan_check.log 2>&1 \
+		|| (grep -E "^FAIL|Error" $(CLUSTER)/pnr/floorplan_check.log; exit 1)
+	@grep "floorplan:" $(CLUSTER)/pnr/floorplan_check.log
+
+floorplan-check: floorplan-check-partition floorplan-check-cluster
 
 # equivalence of the placed partition with its RTL, scan held off
 equiv: $(PARTITION)/pnr/3_place.odb
@@ -252,18 +264,34 @@ flat-timing: $(CLUSTER)/pnr/6_final.odb $(PARTITION)/pnr/6_final.odb checks/flat
 		|| (tail -5 $(FLAT)/flat_$$corner.log; exit 1); \
 		grep "^flat" $(FLAT)/flat_$$corner.log; done
 
+# the cluster synthesized around the partition as a black box, with no view of it yet:
+# its early check needs no routed partition
+$(CLUSTER)/synth_early/synth.v: $(CLUSTER_FILES) rtl/cabac_cluster.f constraints/cabac_cluster.func.sdc \
+		constraints/cabac_cluster_common.sdc tools/synth.tcl
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=cabac_cluster SYNTH_FILES=rtl/cabac_cluster.f SYNTH_SDC=constraints/cabac_cluster.func.sdc \
+		SYNTH_OUT=$(dir $@) SYNTH_BLACKBOXES=cabac_partition \
+		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+
 # the sign-off command's early checks of both levels: constraints and taps before routing
-early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth/synth.v
+early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth_early/synth.v
 	signoff run signoff/cabac_partition.toml --early $(PARTITION)/pnr/3_place.def --out $(BUILD)/signoff/early_partition
-	signoff run signoff/cabac_cluster.toml --early $(CLUSTER)/synth/synth.v --out $(BUILD)/signoff/early_cluster
+	signoff run signoff/cabac_cluster.toml --early $(CLUSTER)/synth_early/synth.v --out $(BUILD)/signoff/early_cluster
 
-# the sign-off command's function checks of both levels, coverage since RTL freeze; the
-# cluster's mutant proofs over eight partitions take about 25 minutes
-bench:
-	signoff run signoff/cabac_partition.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_partition
-	signoff run signoff/cabac_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_cluster
+# the sign-off command's function checks, coverage since RTL freeze; one target a level,
+# so that make runs them beside the flow
+bench-partition:
+	signoff run signoff/cabac_partition.toml --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/function_partition
+bench-cluster:
+	signoff run signoff/cabac_cluster.toml --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff/function_cluster
+bench: bench-partition bench-cluster
 
-ci: bench place views cluster-synth cluster-place floorplan-check early xcheck-partition xcheck-cluster equiv
+# CI: function checks, the partition through global placement and its equivalence, the early
+# checks, four-state reset and the floorplan and scan targets; routing and the cluster's
+# layout stay in make signoff
+ci: bench-cluster bench-partition place equiv floorplan-check-partition early xcheck-partition xcheck-cluster
 
 # every level from synthesis to GDS and views, then the sign-off command on each level
 # and the project's own checks on the final netlists; outside CI
