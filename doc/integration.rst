@@ -1,146 +1,508 @@
 Integration
 ===========
 
-``cabac_cluster`` is delivered as a hard block of 468 x 228 um in ASAP7 that
-contains eight instances of the hardened partition ``cabac_partition``. It
-runs on one 995 MHz core clock and a 100 MHz register-port clock. Its
-behaviour at the ports is specified in the `interface chapter
-<interface.html>`_, and its floorplan, clocking and power grid in the `plan
-<plan.html>`_. Figures that depend on routed runs (area, peak power, clock
-latency, chain lengths, IR drop) are given in the README's results table.
+``cabac_cluster`` is delivered as a hard block of 520.56 x 259.74 um in ASAP7.
+It holds eight placements of the hardened partition ``cabac_partition``
+(P0 to P7) and 40 memory macros, five in each partition. It runs on the core
+clock ``clk`` at 995 MHz and the register-port clock ``reg_clk`` at 100 MHz,
+and it has one supply pair, VDD and VSS, at 0.63 V. Its behaviour at the
+ports is specified in the interface chapter, and its floorplan, clocking and
+power grid in the plan.
+
+Every figure below names the run that produced it, by the name of its record
+in ``runs/``, or the build it was read from. The current build holds the
+cluster layout of commit f298b82 and the partition layout of commit d97aa20,
+the layouts judged in ``signoff-cluster-3`` and ``signoff-partition-4``.
+Figures marked *pending* depend on routing and come from that build; they
+will be replaced by those of the clean run, which adds the post-route repair
+stage.
 
 Views
 -----
 
-The Makefile builds every view from the checkout.
+``make handoff`` copies the views of the final databases into
+``build/handoff/`` and writes ``MANIFEST.tsv`` beside them, with the size,
+SHA-256, source, producing log, commit and working-tree state of every file.
+The target fails if any view, log or IR result is missing, and the cluster's
+GDS must hold eight placements of the partition with its layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
+   * - File
      - Content
-   * - LEF
-     - partition, cluster
-     - abstract with pins, blockages up to the top routing layer (M6 for the
-       partition, M7 for the cluster) and the supply straps as pins
-   * - Liberty
-     - partition
-     - timing model at SS (0.63 V, 100 C), TT and FF, from the routed and
-       extracted partition
-   * - netlist
-     - partition, cluster
-     - routed Verilog netlist with scan chains
-   * - SPEF
-     - partition, cluster
-     - extracted parasitics of the routed design
-   * - SDC
-     - partition, cluster
-     - constraints for the ``func`` and ``shift`` modes
-   * - GDS
-     - cluster
-     - merged layout including the eight partitions
-   * - IR maps
-     - partition, cluster
-     - static drop per rail (VDD and VSS) at 1.25 times peak power
+   * - ``cabac_cluster/cabac_cluster.gds``
+     - layout of the cluster with the partition's layout merged in
+   * - ``cabac_cluster/cabac_cluster.lef``
+     - abstract of the cluster: pins, supply straps as pins, and every
+       layer from M1 to M9 blocked over the outline except the PLL keep-out
+   * - ``cabac_partition/cabac_partition.gds``, ``.lef``
+     - layout and abstract of the partition
+   * - ``cabac_partition/cabac_partition_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - timing model of the routed partition at SS (0.63 V, 100 C), TT and FF
+   * - ``LEVEL/LEVEL.v``
+     - final netlist of each level, with the scan chains
+   * - ``LEVEL/LEVEL.spef``
+     - parasitics of each level, extracted from its final database
+   * - ``LEVEL/sdc/``
+     - the constraints of the ``func`` and ``shift`` modes with the common
+       file that both read
+   * - ``LEVEL/sdc/resolved/LEVEL.MODE.CORNER.sdc``
+     - the same constraints as the timer resolved them on the final
+       database, one file for each mode and corner
+   * - ``LEVEL/clock/LEVEL.MODE.CORNER.rpt``
+     - clock latency of each level, with and without derates
+   * - ``cabac_cluster/ir/``
+     - static drop per placement and a map per rail (VDD, VSS) at 1.25 times
+       peak power, from the exact IR analysis
 
-The macros' Liberty views are typical only, so every timing figure through a
-macro, in all three corners, is an estimate.
+The kit's extraction rules hold one corner, so each level has one SPEF, and
+it serves SS, TT and FF alike.
 
-Clocks and resets
------------------
+The committed constraints take their clock reference from the sign-off
+command's SDC helper, which is not part of the hand-off. The resolved files
+need no helper. In them each port delay counts from a register clock pin
+that the helper chose as reference at that corner.
 
-.. list-table::
+The memories (``fakeram7_64x28``, ``fakeram7_256x32`` and
+``fakeregfile_128x64``) are the kit's abstract memories. They are empty cells
+in both GDS files, so the chip's memory layouts must be merged in by cell
+name. Their Liberty views are typical only, and their power is that which
+the specification assumes (see Estimates).
+
+The cluster has no timing model of its own. Its common constraints give the
+clock ports a driving cell, which a timing model would count into every arc,
+so the chip times the cluster from its netlist and SPEF with each
+partition's view, or flat with the partition's netlist and SPEF under each
+of the eight instances.
+
+Outline and placement
+---------------------
+
+Coordinates are in um from the cluster's south-west corner. The core is
+inset by 4.32 um on every side.
+
+.. list-table:: Placement
    :header-rows: 1
 
-   * - Pin
-     - Supply
-   * - ``clk``
-     - 995 MHz (1.005 ns) in function, 100 MHz in scan shift, from the video
-       PLL beside the south edge. The 30 ps setup uncertainty covers its
-       jitter.
-   * - ``reg_clk``
-     - 100 MHz from the host, asynchronous to ``clk``, in both modes
-   * - ``rst_n``
-     - core reset, active low, at any time relative to ``clk``
-   * - ``reg_rst_n``
-     - register-port reset, active low, at any time relative to ``reg_clk``
+   * - Object
+     - x
+     - y
+     - Orientation
+   * - P7, P6, P5, P4 (south row)
+     - 4.536, 121.608, 292.68, 409.752
+     - 4.32
+     - R180
+   * - P0, P1, P2, P3 (north row)
+     - 31.536, 148.608, 265.68, 382.752
+     - 140.94
+     - R0
+   * - PLL keep-out
+     - 230.28 to 290.28
+     - 0 to 40.0
+     -
 
-No register in the cluster has an asynchronous reset, so each clock must run
-while its reset is asserted. A reset must stay low for at least 8 cycles of its
-own clock, and it takes effect within 5 cycles of each edge. Each reset may be
-asserted alone, with the outcome given in the interface chapter, Resets. Both
-resets are held high during scan shift.
+Each partition is 106.272 x 106.380 um, and the positions give its lower
+left corner. The cluster places no cells, routes no wires and runs no straps
+inside the keep-out, which is left open in the abstract for the PLL. Signals
+route up to M7, and M8 and M9 carry the supply straps only.
 
-Pins and budgets
-----------------
+Pins
+----
+
+Signal pins are 0.032 um wide at a 0.128 um minimum pitch. The placer chose
+the order of the pins within each group, so the abstract gives each pin's
+position.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Edge
-     - Budget (``func``)
-   * - ``syn_*``, ``rate_req_*``, ``rate_rsp_*``
-     - north, grouped above each partition column (P0 and P7 to the west,
-       then P1 and P6, P2 and P5, P3 and P4)
-     - 400 ps input and output delay
+     - Layer
+     - Span along the edge
+   * - ``syn_*``, ``rate_req_*``, ``rate_rsp_*`` of partition p
+     - north
+     - M7
+     - one span of 190 pins a partition, from west to east P7, P0, P6, P1,
+       P2, P5, P3, P4, from x = 30.67 to 495.18
    * - ``bs_*``
      - east
-     - 500 ps input and output delay
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
-       ``reg_rdata``, ``reg_clk``
+     - M6
+     - y = 111.82 to 132.94
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - west
-     - 45% of the ``reg_clk`` period (4.5 ns)
-   * - ``rst_n``, ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M6
+     - y = 118.61 to 128.08
+   * - ``rst_n``
      - west
-     - scan ports timed in ``shift`` only
+     - M6
+     - y = 115.28
+   * - ``scan_en``
+     - west
+     - M6
+     - y = 130.00
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west
+     - M6
+     - y = 139.98 to 141.90
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - west
+     - M6
+     - y = 109.65 to 111.57
+   * - ``scan_out[16]``
+     - west
+     - M6
+     - y = 132.43
+   * - ``scan_in[16]``
+     - west
+     - M6
+     - y = 0.98
    * - ``clk``
-     - south, between the PLL keep-out and P5
-     -
+     - south
+     - M7
+     - x = 228.18
 
-Hold is timed with 0 ps minimum delays, so an input may change at the clock
-edge at the pin but not before it. The partition budgets that follow from
-these are derived in the plan, Timing budgets.
+.. list-table:: North-edge spans
+   :header-rows: 1
 
-The PLL keep-out is 60 x 40 um, centered on the south edge (x = 204 to 264 um,
-y = 0 to 40 um from the cluster's south-west corner). The cluster places no
-cells, routes no signals and runs no power straps inside it.
+   * - Partition
+     - x
+   * - P7
+     - 30.67 to 68.30
+   * - P0
+     - 68.43 to 111.70
+   * - P6
+     - 147.79 to 196.18
+   * - P1
+     - 196.30 to 228.69
+   * - P2
+     - 286.42 to 324.18
+   * - P5
+     - 324.30 to 378.19
+   * - P3
+     - 403.54 to 452.18
+   * - P4
+     - 452.30 to 495.18
+
+Clocks
+------
+
+``clk`` enters on the south edge at x = 228.18 um, between P6's east edge
+(x = 227.88) and the keep-out (x = 230.28), so the PLL's output reaches it
+without crossing the cluster. From there the tree runs north through the
+space above the keep-out to the spine. It is balanced against the
+partitions' own insertion delay, so that a partition's registers and the
+top's registers are clocked together. ``reg_clk`` drives a small tree in the
+west strip that serves only the register port and is not balanced against
+``clk``.
+
+The insertion delays below are read from the final databases by the
+hand-off's timing sessions, without derates, rising edge. The mean arrival
+is that of the sign-off command, with the design's derates.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk`` pin to every register, the partitions' trees included
+     - 526 to 606
+     - 373 to 435
+     - 283 to 340
+     - build, ``make handoff``, pending
+   * - ``clk`` pin to the eight partitions' ``clk`` pins
+     - 285 to 298
+     - 203 to 216
+     - 155 to 169
+     - build, ``make handoff``, pending
+   * - partition ``clk`` pin to its registers and memories
+     - 242 to 309
+     - 170 to 221
+     - 129 to 172
+     - build, ``make handoff``, pending
+   * - ``reg_clk`` pin to its registers
+     - 83 to 89
+     - 58 to 62
+     - 43 to 46
+     - build, ``make handoff``, pending
+   * - mean arrival of ``clk`` at the cluster's registers
+     - 591
+     - 418
+     - 319
+     - ``signoff-cluster-3``, pending
+   * - mean arrival of ``reg_clk``
+     - 85
+     - 59
+     - 45
+     - ``signoff-cluster-3``, pending
+   * - mean arrival of ``clk`` at the partition's registers
+     - 256
+     - 181
+     - 138
+     - ``signoff-partition-4``, pending
+
+Inside the partition the latest arrival is at a memory clock pin, whose
+timing is an estimate.
+
+Port budgets
+------------
+
+Every budget is an input or output delay measured from the mean arrival of
+its clock at the cluster's registers (the table above), not from the clock
+pin. The chip's registers that talk to the cluster must therefore be clocked
+to that arrival, and any difference counts against the budget. Minimum
+delays are 0 ps at every port, so an input may change at the clock edge as
+the cluster's registers see it but not before.
+
+.. list-table:: ``func`` (``clk`` 1,005 ps, ``reg_clk`` 10 ns, ``scan_en`` 0)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``syn_*``, ``rate_req_*``, ``rate_rsp_*``
+     - ``clk``
+     - 400 ps
+   * - ``bs_*``
+     - ``clk``
+     - 500 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 4,500 ps (45% of the period)
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 50 ps, held still by the tester
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``reg_clk``
+     - 50 ps, held still by the tester
+
+.. list-table:: ``shift`` (both clocks 10 ns, ``scan_en`` 1)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, and every link port
+     - ``clk``
+     - 5,000 ps
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``reg_clk``
+     - 5,000 ps
+   * - register port
+     - ``reg_clk``
+     - 4,500 ps
+
+In both modes ``rst_n`` and ``reg_rst_n`` take 50 ps of input delay on their
+own clock and a maximum delay of one period of it (1,005 ps and 10 ns)
+without hold, because each enters a synchronizer. Inputs are driven by
+``BUFx4_ASAP7_75t_R``, clocks too, and outputs drive 4 fF. The limits are
+320 ps of transition and a fanout of 32. Clock uncertainty is 30 ps for setup
+and 10 ps for hold, and the derates are 0.95 early and 1.05 late. The
+partition's constraints derate its memories by 10% in every corner. The two clocks cross only in the register
+port, with a maximum delay of 1,005 ps each way and no hold check.
+
+.. list-table:: Timing closed against these budgets
+   :header-rows: 1
+
+   * - Check
+     - Setup (ps)
+     - Hold (ps)
+     - Run
+   * - cluster with the partitions' views, ``func``
+     - +11.7 at SS
+     - +6.3 at FF
+     - ``signoff-cluster-3``, pending
+   * - cluster flat across the hierarchy, SS
+     - +33.4
+     - +22.6
+     - ``flat-1``, pending
+   * - cluster flat across the hierarchy, FF
+     - +284.8
+     - +6.6
+     - ``flat-1``, pending
+   * - partition alone, ``func``
+     - +30.8 at SS
+     - +7.2 at FF
+     - ``signoff-partition-4``, pending
 
 Power
 -----
 
-The cluster has one supply pair, VDD and VSS. Its supply pins are the M9
-straps under the bump sites, on a 50 um pitch at x = 9 + 50i and y = 39 + 50j
-(i = 0 to 9, j = 0 to 3) from the cluster's south-west corner. A site is VDD
-when i + j is even and VSS otherwise. The four sites at j = 0 and i = 3 to 6
-carry the PLL's own supply and connect to nothing in the cluster, which leaves
-18 VDD and 18 VSS bumps. The IR analysis assumes bumps at exactly these sites.
-A chip that moves a bump, or assigns it to another rail, must repeat the top's
-IR analysis.
+The supply pins are the cluster's M9 straps, 1.6 um wide on a 5.4 um pitch
+from y = 4.31 to 255.43 um: VDD at x = 8.02 + 5.4k and VSS at x = 5.32 + 5.4k.
+Over the keep-out they start at y = 41.0.
 
-The static drop limit is 3% per rail at 1.25 times peak power, shared as 2.5%
-for the top and 0.5% inside a partition. The hand-off maps show both rails at
-both levels.
+Bumps sit on a 50 um pitch, 10 columns by 5 rows, with pads of 16 um, at
+x = 35.28 + 50i (i = 0 to 9) and y = 25 + 50j (j = 0 to 4). A site is VDD
+when i + j is even and VSS otherwise. The four sites at i = 4 and 5, j = 0
+and 1 belong to the PLL. They carry its own supply, two of each rail, and the
+cluster takes no current from them. The chip's pads at these sites must join
+only the PLL's supply, although the two at j = 1 lie over the cluster's M9
+straps. That leaves 23 VDD and 23 VSS bumps for the cluster. Every IR figure assumes
+bumps at exactly these sites, as ideal sources spread over each pad, so a
+chip that moves a bump, or gives it to another rail, must repeat the
+analysis. Bump and package resistance are not included.
 
-Test access
+The static drop limit is 3% per rail at 1.25 times peak power, from the
+cluster's bumps to its cells, shared as 2.5% for the top and 0.5% for a
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - peak power of the cluster, workload at TT
+     - 331.3 mW, of which 326.9 mW in the eight partitions
+     - ``signoff-cluster-3``, pending, estimate
+   * - peak power of a partition, workload at TT
+     - 40.9 mW, of which 28.7 mW in its memories
+     - ``signoff-partition-4``, pending, estimate
+   * - power analysed for IR
+     - 1.25 times the peak: 8 x 51.1 mW in the partitions and 8.0 mW in the
+       top's cells
+     - ``ir-hier-1``, pending, estimate
+   * - drop of the whole cluster at 1.25 times peak, VDD
+     - 2.48% (15.6 mV, P5 at its outgoing snapshot memory) of the 3%
+     - ``ir-hier-1``, pending the exact analysis, estimate
+   * - drop of the whole cluster at 1.25 times peak, VSS
+     - 2.13% (13.4 mV, P5) of the 3%
+     - ``ir-hier-1``, pending the exact analysis, estimate
+   * - top alone at peak, sign-off
+     - 1.63% (11.4 mV) against 2.0%
+     - ``signoff-cluster-3``, pending
+   * - partition alone at peak, sign-off
+     - 0.32% (2.3 mV) against 0.4%
+     - ``signoff-partition-3``
+
+The worst drop of both rails is in P5, beside the keep-out.
+
+Resets
+------
+
+``rst_n`` is the core reset and ``reg_rst_n`` the register port's. Both are
+asynchronous at the pins and pass a two-flop synchronizer of their own
+domain. No register has an asynchronous reset, so each clock must run while
+its reset is low. A reset pulse must last at least 8 cycles of its own
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``rst_n``
+     - Resets the partitions, the relay, the merger, the BIST control and
+       every register. A partition's ``rst_n`` follows the pin after three
+       ``clk`` cycles. Output links read ``valid`` 0 and input links
+       ``ready`` 0 until the first cycle after the reset ends. A register
+       access that waits for the core is performed and acknowledged after
+       the reset ends.
+   * - ``reg_rst_n``
+     - Resets the register port's handshake on both sides of the crossing.
+       An access in progress is cancelled without an acknowledge, and a
+       write may or may not have been performed. Coding traffic goes on
+       unchanged.
+
+During either reset ``reg_ack`` reads 0 from the fifth ``reg_clk`` edge after
+the pin falls. The interface chapter, Resets, gives the outcomes in full,
+and the bench runs of the design review, S5, cover them.
+
+Scan
+----
+
+In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and both
+resets are held high. Chains 0 to 15 run on ``clk``. Chain c passes through
+chains 4(c mod 2) to 4(c mod 2) + 3 of partition c / 2 (rounded down) and
+then through the top's own ``clk`` registers nearest that partition. Chain 16
+holds the ``reg_clk`` registers alone. Every scan flop passes its QN output
+to the next, so a chain of odd length returns the shifted bit inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops
+     - Returns
+   * - 0, 2, ..., 14
+     - ``scan_in[c]``, ``scan_out[c]``
+     - ``clk``
+     - 3,416
+     - as shifted in
+   * - 1, 3, ..., 15
+     - ``scan_in[c]``, ``scan_out[c]``
+     - ``clk``
+     - 3,417
+     - inverted
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``reg_clk``
+     - 81
+     - inverted
+
+A full load of the longest chain takes 3,417 cycles, 34.2 us. The lengths
+are those of the build's placement (``cluster-route-2``), and
+``make scan-check-cluster`` shifts through all 17 chains of its routed
+netlist.
+
+Memory BIST
 -----------
 
-In scan shift ``scan_en`` is 1, both clocks run at 100 MHz and both resets are
-high. There are 17 chains. Chains 0 to 15 run on ``clk`` through four
-partition chains each and part of the top's registers. Chain 16 holds the
-``reg_clk`` registers alone. Every scan flop passes its QN output to the next,
-so each stage inverts the shifted bit. The chain lengths and their inversion
-parity are given in the README's results table.
-
-Memory BIST covers all 40 macros and is run through the register port:
+BIST runs march C- over all 40 memories, every partition at once, and is
+controlled through the register port.
 
 1. Release ``rst_n`` and leave the syntax and pricing links idle.
 2. Write 1 to bit 0 of CONTROL (0x01).
-3. Read STATUS (0x02) until bits [15:8] are all 1, about 7,700 ``clk``
-   cycles. Bit 16 set means that a partition was not idle and the start was
-   refused.
+3. Read STATUS (0x02) until bits [15:8], one ``bist_done`` bit for each
+   partition, are all 1. Bit 16 set means that a partition was not idle and
+   the start was refused.
 4. Read BIST_FAIL_LOW (0x03) and BIST_FAIL_HIGH (0x04). A set bit names a
-   failing macro.
+   failing memory.
 5. Assert ``rst_n`` to return to function, because the test has overwritten
-   the macros.
+   the memories.
+
+.. list-table:: Fail bits
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Partition
+   * - BIST_FAIL_LOW
+     - [5p+4:5p]
+     - p = 0 to 5
+   * - BIST_FAIL_HIGH
+     - [4:0], [9:5]
+     - 6, 7
+
+Within a partition's five bits, bit 0 is the outgoing snapshot memory, bit 1
+the incoming one, bit 2 the bin queue and bits 3 and 4 the two halves of the
+substream buffer. On the final netlists every partition was done within
+7,701 ``clk`` cycles of the start, and a stuck cell planted in one memory was
+reported at that memory alone (``make bist-check-cluster`` on the build of
+``cluster-route-2``).
+
+Estimates
+---------
+
+Three inputs of the figures above are assumptions rather than results:
+
+* The memories' Liberty views are typical only and are derated by 10% in
+  every corner. Every timing figure through a memory, at every corner, is an
+  estimate: the slacks, the partition's timing views and the latency at
+  memory clock pins.
+* The memories' power is the specification's assumed figure at one access
+  every cycle (1.5 mW for each 64x28 memory and 3 mW for each 256x32 memory
+  and register file). It is 28.7 of each partition's 40.9 mW, so the power
+  and every IR figure are estimates.
+* The memories have no layout in the hand-off, so the GDS of either level is
+  complete only once the chip's memories are merged in.
