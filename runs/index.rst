@@ -192,3 +192,21 @@ violations stand in the DRC column until a deck has run.
      -
      - pass
      - 10,851 core
+   * - `eco-1 <eco-1.rst>`_
+     - partition
+     - post-route ECO
+     - +41.2
+     - 0
+     - +7.2
+     -
+     - 0 (router)
+     -
+   * - `eco-1 <eco-1.rst>`_
+     - cluster
+     - post-route ECO
+     - +38.2
+     - 0
+     - +7.5
+     -
+     - 0 (router)
+     -
