@@ -210,3 +210,12 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 (router)
      -
+   * - `flat-2 <flat-2.rst>`_
+     - cluster and partitions, flat
+     - annotation check
+     - +33.4
+     - 0
+     - +6.6
+     -
+     -
+     -
