@@ -1,54 +1,67 @@
 BUILD ?= build
-IR_HIER := $(BUILD)/cabac_cluster/pnr
 IR_SCALE ?= 1.25
 IR_SUPPLY_V = 0.63
 IR_LIMIT_PCT ?= 3.0
 IR_JOBS ?= 4
 CIRCUIT_RUN ?= ngspice -b
 
-# the partition's power and its memories' share come from its sign-off run, unless both are given
-PARTITION_REPORT ?= $(BUILD)/signoff/cabac_partition/report.json
-IR_PARTITION_MW ?=
-IR_MACRO_MW ?=
-ir_power = $(if $(IR_PARTITION_MW),$(IR_PARTITION_MW) $(IR_MACRO_MW),$(shell python3 flow/cabac_cluster/ir_hier.py power $(PARTITION_REPORT)))
-ir_partition_mw = $(word 1,$(ir_power))
-ir_macro_mw = $(word 2,$(ir_power))
+# exact run: the top's routed grid and eight copies of the partition's, solved flat per rail,
+# each level at the instance powers of its own workload run
+IR_EXACT := $(BUILD)/cabac_cluster/pnr
+IR_EXACT_WORK := $(IR_EXACT)/ir_exact
+IR_EXACT_RAILS ?= 2
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+partition_run := $(SIGNOFF_RUNS)/cabac_partition
+cluster_run := $(SIGNOFF_RUNS)/cabac_cluster
 
-.PHONY: ir-hier
+.PHONY: ir-exact
 
-$(IR_HIER)/ir_hier.inputs: STAMP_SETTINGS = IR_SCALE=$(IR_SCALE) IR_LIMIT_PCT=$(IR_LIMIT_PCT) power=$(ir_power)
-$(IR_HIER)/ir_hier.inputs: signoff/cabac_partition.limits.toml $(wildcard $(PARTITION_REPORT)) FORCE
+$(IR_EXACT_WORK)/ir_exact.inputs: STAMP_SETTINGS = IR_SCALE=$(IR_SCALE) IR_SUPPLY_V=$(IR_SUPPLY_V)
+$(IR_EXACT_WORK)/ir_exact.inputs: $(partition_run)/power/instances.tsv $(partition_run)/report.json \
+		$(cluster_run)/power/instances.tsv $(cluster_run)/report.json \
+		signoff/cabac_partition.limits.toml signoff/cabac_cluster.limits.toml FORCE
 	$(stamp)
 
-# top: the cluster's grid from its bumps, each partition one sink over its pins
-$(IR_HIER)/ir_hier_top.log: $(IR_HIER)/5_route.odb $(IR_HIER)/ir_hier.inputs flow/cabac_cluster/ir_hier_top.tcl \
-		flow/cabac_cluster/bumps.tcl flow/cabac_cluster/ir_hier.py
-	@test -n "$(ir_macro_mw)" || { echo "ir-hier: no partition power, see $(PARTITION_REPORT)"; exit 1; }
-	$(CLUSTER_LAYOUT) THREADS=$(IR_JOBS) TOP_DB=$(abspath $<) IR_SCALE=$(IR_SCALE) PARTITION_POWER_MW=$(ir_partition_mw) \
-		$(LAYOUT_RUN) flow/cabac_cluster/ir_hier_top.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
-	python3 flow/cabac_cluster/ir_hier.py top $(IR_HIER) $(IR_JOBS) $(CIRCUIT_RUN) >> $@.tmp || (tail -5 $@.tmp; exit 1)
+$(IR_EXACT_WORK)/partition.power: $(IR_EXACT_WORK)/ir_exact.inputs flow/cabac_cluster/ir_exact.py
+	python3 flow/cabac_cluster/ir_exact.py powers $(partition_run)/power/instances.tsv $(partition_run)/report.json \
+		signoff/cabac_partition.limits.toml $(IR_SCALE) $@.tmp
 	@mv $@.tmp $@
-	@grep -h "^ir_hier:\|top:" $@
 
-# partition: its own grid and currents, fed at the crossings of each placement
-$(IR_HIER)/ir_hier_partition.log: $(BUILD)/cabac_partition/pnr/5_route.odb $(IR_HIER)/ir_hier_top.log \
-		flow/cabac_cluster/ir_hier_partition.tcl
-	$(PARTITION_LAYOUT) OUT_DIR=$(abspath $(IR_HIER)) THREADS=$(IR_JOBS) PARTITION_DB=$(abspath $<) IR_SCALE=$(IR_SCALE) \
-		PARTITION_POWER_MW=$(ir_partition_mw) MACRO_POWER_MW=$(ir_macro_mw) \
-		POWER_TABLE=$(abspath $(dir $(PARTITION_REPORT))power/instances.tsv) \
-		MACRO_MW="$$(sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) = \(.*\)/\1 \2/p' signoff/cabac_partition.limits.toml)" \
-		$(LAYOUT_RUN) flow/cabac_cluster/ir_hier_partition.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
+$(IR_EXACT_WORK)/top.power: $(IR_EXACT_WORK)/ir_exact.inputs flow/cabac_cluster/ir_exact.py
+	python3 flow/cabac_cluster/ir_exact.py powers $(cluster_run)/power/instances.tsv $(cluster_run)/report.json \
+		signoff/cabac_cluster.limits.toml $(IR_SCALE) $@.tmp cabac_partition $(partition_run)/report.json
 	@mv $@.tmp $@
-	@grep -h "^ir_hier: [ic]" $@
 
-# totals against the sum of both shares; the maps are drawn whatever the verdict
-$(IR_HIER)/ir_hier.txt: $(IR_HIER)/ir_hier_partition.log flow/ir_map.py
-	python3 flow/cabac_cluster/ir_hier.py partitions $(IR_HIER) $(IR_SUPPLY_V) $(IR_LIMIT_PCT) $(IR_JOBS) $(CIRCUIT_RUN) \
-		> $@.tmp; status=$$?; \
-	size=$$(sed -n 's/.*outline:.*die \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(IR_HIER)/2_floorplan.log); \
-	for rail in VDD VSS; do python3 flow/ir_map.py $(IR_HIER)/ir_hier_$$rail.voltage.csv $$rail $(IR_SUPPLY_V) $$size \
-		$(IR_HIER)/ir_hier_$$rail.png - >> $@.tmp || status=1; done; \
-	grep -v "agree within" $@.tmp; \
-	if [ $$status -ne 0 ]; then mv $@.tmp $(IR_HIER)/ir_hier_failed.txt; exit 1; fi; mv $@.tmp $@
+# supply decks of each level, written by the router
+$(IR_EXACT)/ir_exact_partition.log: $(BUILD)/cabac_partition/pnr/6_final.odb $(IR_EXACT_WORK)/partition.power \
+		flow/cabac_cluster/ir_exact_partition.tcl flow/cabac_cluster/ir_exact_powers.tcl
+	$(PARTITION_LAYOUT) THREADS=$(IR_JOBS) PARTITION_DB=$(abspath $<) POWER_LIST=$(abspath $(IR_EXACT_WORK)/partition.power) \
+		IR_DIR=$(abspath $(IR_EXACT)) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+		$(LAYOUT_RUN) flow/cabac_cluster/ir_exact_partition.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
+	@mv $@.tmp $@
+	@grep -h "^ir_exact:" $@
 
-ir-hier: $(IR_HIER)/ir_hier.txt
+$(IR_EXACT)/ir_exact_top.log: $(IR_EXACT)/6_final.odb $(IR_EXACT_WORK)/top.power flow/cabac_cluster/ir_exact_top.tcl \
+		flow/cabac_cluster/ir_exact_powers.tcl flow/cabac_cluster/bumps.tcl
+	$(CLUSTER_LAYOUT) THREADS=$(IR_JOBS) TOP_DB=$(abspath $<) POWER_LIST=$(abspath $(IR_EXACT_WORK)/top.power) \
+		IR_DIR=$(abspath $(IR_EXACT)) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+		$(LAYOUT_RUN) flow/cabac_cluster/ir_exact_top.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
+	@mv $@.tmp $@
+	@grep -h "^ir_exact:" $@
+
+# the flat solves, then the maps whatever the verdict; a failed run leaves no ir_exact.txt
+$(IR_EXACT)/ir_exact.txt: $(IR_EXACT)/ir_exact_top.log $(IR_EXACT)/ir_exact_partition.log flow/cabac_cluster/ir_exact.py \
+		flow/ir_map.py
+	@rm -f $@ $(IR_EXACT)/ir_exact_failed.txt $(foreach rail,VDD VSS,$(IR_EXACT)/ir_exact_$(rail).voltage.csv $(IR_EXACT)/ir_exact_$(rail).png)
+	python3 flow/cabac_cluster/ir_exact.py solve $(IR_EXACT) $(IR_SUPPLY_V) $(IR_LIMIT_PCT) $(IR_SCALE) $(IR_EXACT_RAILS) \
+		$@.tmp $(CIRCUIT_RUN) > $(IR_EXACT)/ir_exact.log 2>&1; status=$$?; \
+	size=$$(sed -n 's/.*outline:.*die \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(IR_EXACT)/2_floorplan.log); \
+	test -n "$$size" || status=1; \
+	for rail in VDD VSS; do test -f $(IR_EXACT)/ir_exact_$$rail.voltage.csv || continue; \
+		python3 flow/ir_map.py $(IR_EXACT)/ir_exact_$$rail.voltage.csv $$rail $(IR_SUPPLY_V) $$size \
+		$(IR_EXACT)/ir_exact_$$rail.png - >> $(IR_EXACT)/ir_exact.log 2>&1 || status=1; done; \
+	if [ -f $@.tmp ]; then cat $@.tmp; else tail -3 $(IR_EXACT)/ir_exact.log; status=1; fi; \
+	if [ $$status -ne 0 ]; then test -f $@.tmp && mv $@.tmp $(IR_EXACT)/ir_exact_failed.txt; exit 1; fi; \
+	mv $@.tmp $@
+
+ir-exact: $(IR_EXACT)/ir_exact.txt

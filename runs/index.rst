@@ -219,3 +219,12 @@ violations stand in the DRC column until a deck has run.
      -
      -
      -
+   * - `ir-exact-1 <ir-exact-1.rst>`_
+     - cluster and partitions, flat
+     - IR, routed grids
+     -
+     -
+     -
+     -
+     -
+     -
