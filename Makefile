@@ -19,7 +19,8 @@ VIEWS := $(PARTITION)/views
 
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
 	pictures floorplan-check floorplan-check-partition floorplan-check-cluster flat-timing equiv early \
-	bench bench-partition bench-cluster ci signoff eco cluster-eco bump-sources clean FORCE
+	bench bench-partition bench-cluster ci signoff signoff-partition signoff-cluster own-checks eco cluster-eco \
+	bump-sources clean FORCE
 all: place cluster-place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -293,12 +294,17 @@ bench: bench-partition bench-cluster
 # layout stay in make signoff
 ci: bench-cluster bench-partition place equiv floorplan-check-partition early xcheck-partition xcheck-cluster
 
-# every level from synthesis to GDS and views, then the sign-off command on each level
-# and the project's own checks on the final netlists; outside CI
+# every level from synthesis to GDS through the ECO stage, then the sign-off command on each
+# level with its figures recorded, and the project's own checks on the final netlists and
+# layouts; outside CI, and make -k runs every part even when one fails
+SIGNOFF_FLAGS ?= --record
 FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v \
 	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
-signoff: gds views cluster-gds
-	signoff run signoff/cabac_partition.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cabac_partition
-	signoff run signoff/cabac_cluster.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/cabac_cluster
-	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster $(FINAL_NETLISTS)
-	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-hier equiv
+signoff-partition: gds views
+	signoff run signoff/cabac_partition.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_partition
+signoff-cluster: gds views cluster-gds
+	signoff run signoff/cabac_cluster.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_cluster
+own-checks: gds views cluster-gds
+	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS)
+	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-exact equiv
+signoff: signoff-partition signoff-cluster own-checks
