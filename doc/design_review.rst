@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each fault below was shown
-with a concrete failing case. Rows R1 to R9 come from that review. Rows S1 to
-S5 were found when the interface and microarchitecture chapters were reviewed
-in the same way, and the last row records a change of plan figures that those
-chapters made. The fixes are in the plan and the interface chapter.
+Each row is a fault with a concrete failing case. Rows R1 to R9 were found in
+the plan before design work, and rows S1 to S5 in the interface and
+microarchitecture chapters; P1 records a change of plan figures that those
+chapters made. Rows F1 to F7 were found in the layouts and checks of the
+second milestone. The fixes are in the plan, the interface chapter, the flow
+and the checks, and the last column names the test or run that covers each
+row.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,67 @@ chapters made. The fixes are in the plan and the interface chapter.
      - ``cabac_cluster_tb +test=pictures`` (every sync row loads a
        snapshot and every substream is decoded), ``make model``,
        ``make latency`` (every move timed, worst 42 cycles)
+
+   * - F1
+     - The hierarchical IR run counted the partitions' M6 straps twice, drew
+       the top's cells at default activity and took M8 and M9 at M7's sheet
+       resistance, so its 2.48% at 1.25 times peak, with 0.5% left to the
+       3.0% limit, was optimistic by an unknown amount.
+     - high
+     - An exact flat solve of the top's routed grid with eight copies of the
+       partition's routed grid, each via joined to the partition's own strap,
+       every instance at its own level's workload power, and M8 and M9 at
+       the kit's resistance. No grid change was needed.
+     - ``make ir-exact`` (``ir-exact-1``: VDD 2.429% at P5, VSS 2.109% at
+       P7)
+   * - F2
+     - The flat timing run left 69 drivers without parasitics, and 16 partly
+       annotated, without naming their nets, so a net lost at a partition
+       boundary would pass unseen.
+     - medium
+     - The flat check names every driver without parasitics and fails on a
+       reader warning, a partly annotated driver, or any driver outside two
+       load-free classes (the unused carry of FAx1 and one tie left by scan
+       stitching). Dropping two nets from a partition's SPEF makes it fail.
+     - ``make flat-timing`` (``flat-2``: 69 drivers in the two classes, none
+       partly annotated)
+   * - F3
+     - The cluster met setup at SS by 11.7 ps, the slimmest margin in the
+       project, on paths from the north link ports into the partitions.
+     - medium
+     - The paths were BUFx2 chains that repair had left at zero slack; the
+       top's tree was balanced with the partitions' registers and did not
+       limit them. A post-route ECO stage repairs both levels to a 40 ps
+       setup margin on the extracted wires.
+     - ``eco-1`` (cluster +38.2 ps, partition +41.2 ps)
+   * - F4
+     - In the partition's sign-off configuration the catch-all port rule
+       stood ahead of the north links' rules, so the command held those links
+       to 0.5 ns and never saw their 0.6 ns and 0.55 ns budgets.
+     - low
+     - The named rules stand first. An early run with the north inputs'
+       delay lowered to 0.56 ns fails on those 119 inputs.
+     - ``make early``; the lowered-delay run fails with "max at least 0.6"
+   * - F6
+     - CI took 31 to 41 minutes against the 20 aimed at, because it routed
+       the partition, wrote its views and placed the cluster.
+     - low
+     - CI keeps the function checks, the partition through global placement
+       with its equivalence and floorplan check, the early checks and the
+       four-state reset checks, and runs them side by side. The cluster's
+       early check reads a synthesis with the partition as a black box.
+     - ``.ci/run`` (17.7 minutes in a clean clone of commit 92f68fe)
+   * - F7
+     - The two latencies that the specification fixes were derived, not
+       measured: the snapshot move (54 cycles at most) and one same-context
+       bin a cycle with the forwarded state.
+     - medium
+     - The cluster bench times every move at the macros' pins and fails past
+       54 cycles. The partition bench codes 320 bins on one context back to
+       back and fails if they take more than 320 cycles or if the bytes equal
+       those of a coder without the forward.
+     - ``make latency`` on RTL and final netlists (worst move 42 cycles,
+       every same-context bin one cycle)
 
 Results
 -------
