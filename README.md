@@ -70,16 +70,19 @@ flow and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks of both levels; the partition through routing and the cluster through placement with their checks; the early constraint checks; the four-state reset checks; and the equivalence of the placed partition with its RTL |
-| `make place`, `make route`, `make gds`, `make views` | the partition through one stage; its LEF and its timing views, one corner a session |
-| `make cluster-place`, `make cluster-route`, `make cluster-gds` | the cluster through one stage |
-| `make signoff` | both levels to GDS, the sign-off command on each level, then the project's own checks on the final netlists and layouts (outside CI; the cluster's run takes over an hour) |
-| `make flat-timing` | setup and hold across the hierarchy at SS and FF, with every partition's SPEF under its instance |
+| `make -j3 ci` | the test command (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks of both levels; the partition through global placement with its floorplan and scan check and its equivalence with the RTL; the early constraint checks of both levels (the cluster on a synthesis with the partition as a black box); the four-state reset checks |
+| `make place`, `make route`, `make eco`, `make gds`, `make views` | the partition through one stage; the ECO stage repairs the routed database on its extracted wires and reroutes only the touched nets; LEF and timing views one corner a session |
+| `make cluster-place`, `make cluster-route`, `make cluster-eco`, `make cluster-gds` | the cluster through one stage |
+| `make -k signoff` | both levels from synthesis to GDS, the sign-off command on each level with its figures recorded (`SIGNOFF_FLAGS`, `--record` by default), then the project's own checks on the final netlists and layouts; outside CI, about two and a half hours |
+| `make handoff` | the hand-off views of the final build in `build/handoff/` with their manifest: both levels' GDS, the partition's LEF and Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, clock latency reports and the IR maps |
+| `make flat-timing` | setup and hold across the hierarchy at SS and FF, with every partition's SPEF under its instance; fails on a net without parasitics that no stated rule explains |
+| `make ir-exact` | static IR drop of the top's routed grid and eight copies of the partition's, solved flat per rail at 1.25 times peak, with maps per rail and the worst drop per placement |
+| `make ir-grid` | the top's grid alone, each partition a sink at its pins |
+| `make latency` | the snapshot move and same-context bin timing runs on RTL and the final netlists |
 | `make scan-check-partition`, `make scan-check-cluster` | scan shift through every chain (final netlists with `PARTITION_NETLIST`, `CLUSTER_NETLIST`) |
 | `make bist-check-cluster` | the memory BIST of all 40 macros on the final netlists, and a planted fault reported at its memory |
 | `make xcheck-partition`, `make xcheck-cluster` | the four-state reset simulation |
 | `make floorplan-check` | the placed levels against the floorplan and scan targets |
-| `make ir-grid`, `make ir-hier` | the top's grid-only IR run; the IR run with each partition's own grid fed at the top's vias, with maps per rail |
 | `make model` | the Murphi model of the snapshot ring and the merger (needs `rumur`) |
 
 A stage is redone when the content of its inputs changes. `tools/` holds
