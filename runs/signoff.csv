@@ -2,31 +2,31 @@ name,figure,value
 cabac_cluster,bench_busy_end_ns,41203
 cabac_cluster,bench_busy_start_ns,3468
 cabac_cluster,bench_pixels_per_kcycle,3158
-cabac_cluster,cell_area_um2,1756.02
+cabac_cluster,cell_area_um2,1783.66
 cabac_cluster,core_area_um2,128543
 cabac_cluster,die_area_um2,135210
 cabac_cluster,excepted_endpoints,444
 cabac_cluster,exceptions,10
-cabac_cluster,hold_slack_ns,0.006272
+cabac_cluster,hold_slack_ns,0.007477
 cabac_cluster,max_delays_ns,11.005
 cabac_cluster,period_ns,1.005
-cabac_cluster,power_mw,331.327
-cabac_cluster,setup_slack_ns,0.011728
-cabac_cluster,synth_cells,5913
+cabac_cluster,power_mw,331.257
+cabac_cluster,setup_slack_ns,0.03824
+cabac_cluster,synth_cells,5910
 cabac_cluster,timed_endpoints,11198
-cabac_cluster,wire_length_um,442625
+cabac_cluster,wire_length_um,441581
 cabac_partition,bench_busy_end_ns,114990
 cabac_partition,bench_busy_start_ns,11078
 cabac_partition,bench_pixels_per_kcycle,396
-cabac_partition,cell_area_um2,5455.15
+cabac_partition,cell_area_um2,5494.76
 cabac_partition,core_area_um2,10850.6
 cabac_partition,die_area_um2,11305.2
 cabac_partition,excepted_endpoints,0
 cabac_partition,exceptions,2
 cabac_partition,hold_slack_ns,0.007157
 cabac_partition,period_ns,1.005
-cabac_partition,power_mw,40.8595
-cabac_partition,setup_slack_ns,0.030802
+cabac_partition,power_mw,40.8635
+cabac_partition,setup_slack_ns,0.041239
 cabac_partition,synth_cells,33468
 cabac_partition,timed_endpoints,27258
-cabac_partition,wire_length_um,230851
+cabac_partition,wire_length_um,231177
