@@ -63,7 +63,7 @@ row.
        straps under every pad, sources spread over each pad, PLL sites two of
        each rail.
      - grid-only top run ``make ir-grid``, the top's IR check at sign-off,
-       and ``make ir-hier`` with each partition's own grid
+       and ``make ir-exact`` with the partitions' routed grids
    * - R6
      - At 250 pixels per 1,000 cycles P0 to P3 code 9 rows of a 68-row
        picture in 17.7 M cycles against a 16.58 M-cycle period, about 1,875
@@ -122,7 +122,7 @@ row.
      - high
      - The top run includes each partition's M6 straps, fed at the real M7
        crossings, with cell and macro currents at their placed positions.
-     - ``make ir-hier``
+     - ``make ir-exact``
    * - S4
      - In a picture exactly two CTUs wide the snapshot was tied to the start
        of CTU 2, which never comes, and the next row waits forever.
@@ -188,6 +188,17 @@ row.
      - The named rules stand first. An early run with the north inputs'
        delay lowered to 0.56 ns fails on those 119 inputs.
      - ``make early``; the lowered-delay run fails with "max at least 0.6"
+   * - F5
+     - One partition mutant and six cluster mutants survive the sign-off
+       command's draw and are judged equivalent, or timing-only, by
+       reasoning alone.
+     - medium
+     - Not closed. The bench now checks two rules of its stimulus on which
+       two of the equivalence arguments rest: split_cu_flag only on the grid
+       of a CU above 8x8, and the snapshot credit rule at the ports. No
+       survivor has been proved equivalent or killed yet, so all seven stay
+       in ``signoff/pending`` with their reasons.
+     - sign-off mutants check (``signoff-clean-1``: 96.7% and 90.0% caught)
    * - F6
      - CI took 31 to 41 minutes against the 20 aimed at, because it routed
        the partition, wrote its views and placed the cluster.
@@ -214,15 +225,16 @@ Results
 
 Every bench run named above passes, at both levels, in the sign-off
 command's bench check (15 partition items and 13 cluster items) and in its
-gate simulation of the synthesized and routed netlists. ``make model`` checks
-3,987,254 states of the ring and the merger without an error. For R5 and S3,
-the top's IR check at sign-off reads 1.63% at 331 mW, and ``make ir-hier``,
-with each partition's own grid fed at its M6-M7 vias and the memories'
-currents in place, reads a worst total of 2.48% (VDD, P5, at the outgoing
-snapshot memory) at 1.25 times peak, against the levels' 2.5% and 0.5%
-together. For R8, ``make bist-check-cluster`` runs the BIST of all 40
-memories on the final netlists and reports a fault planted in one memory at
-that memory alone. For R9, the floorplan and scan check passes at both
-levels, and the scan-shift simulation passes through all 17 chains of the
-routed cluster. The figures are those of the runs in ``runs/`` named in the
-README.
+gate simulation of the synthesized and routed netlists, in the clean run of
+commit 50c5cf4 (``signoff-clean-1``) and in the release runs on that build
+(``release-1.0``). ``make model`` checks 3,987,254 states of the ring and the
+merger without an error; it was not run again on that commit. For R5 and S3,
+the top's IR check at sign-off reads 1.57% at 331 mW, and ``make ir-exact``,
+with the top's routed grid and the eight partitions' routed grids solved as
+one network, reads a worst of 2.43% (VDD, P5, at the outgoing snapshot
+memory) at 1.25 times peak, against the 3.0% of both levels together. For
+R8, ``make bist-check-cluster`` runs the BIST of all 40 memories on the final
+netlists and reports a fault planted in one memory at that memory alone. For
+R9, the floorplan and scan check passes at both levels, and the scan-shift
+simulation passes through all 8 partition chains and all 17 chains of the
+routed cluster. F1 to F7 name their own runs, and F5 stays open.

@@ -10,12 +10,9 @@ ports is specified in the interface chapter, and its floorplan, clocking and
 power grid in the plan.
 
 Every figure below names the run that produced it, by the name of its record
-in ``runs/``, or the build it was read from. The current build holds the
-cluster layout of commit f298b82 and the partition layout of commit d97aa20,
-the layouts judged in ``signoff-cluster-3`` and ``signoff-partition-4``.
-Figures marked *pending* depend on routing and come from that build; they
-will be replaced by those of the clean run, which adds the post-route repair
-stage.
+in ``runs/``. The figures of routed layouts come from the clean build of
+commit 50c5cf4 (``signoff-clean-1``), and the latency reports from
+``make handoff`` on that build (``release-1.0``).
 
 Views
 -----
@@ -212,40 +209,40 @@ is that of the sign-off command, with the design's derates.
      - FF
      - Run
    * - ``clk`` pin to every register, the partitions' trees included
-     - 526 to 606
-     - 373 to 435
-     - 283 to 340
-     - build, ``make handoff``, pending
+     - 508 to 585
+     - 357 to 417
+     - 271 to 322
+     - ``release-1.0``, ``make handoff``
    * - ``clk`` pin to the eight partitions' ``clk`` pins
-     - 285 to 298
-     - 203 to 216
-     - 155 to 169
-     - build, ``make handoff``, pending
+     - 271 to 281
+     - 190 to 200
+     - 144 to 153
+     - ``release-1.0``, ``make handoff``
    * - partition ``clk`` pin to its registers and memories
      - 242 to 309
      - 170 to 221
      - 129 to 172
-     - build, ``make handoff``, pending
+     - ``release-1.0``, ``make handoff``
    * - ``reg_clk`` pin to its registers
-     - 83 to 89
-     - 58 to 62
-     - 43 to 46
-     - build, ``make handoff``, pending
+     - 80 to 86
+     - 56 to 60
+     - 42 to 45
+     - ``release-1.0``, ``make handoff``
    * - mean arrival of ``clk`` at the cluster's registers
-     - 591
-     - 418
-     - 319
-     - ``signoff-cluster-3``, pending
+     - 566
+     - 397
+     - 301
+     - ``signoff-clean-1``
    * - mean arrival of ``reg_clk``
-     - 85
-     - 59
-     - 45
-     - ``signoff-cluster-3``, pending
+     - 82
+     - 57
+     - 43
+     - ``signoff-clean-1``
    * - mean arrival of ``clk`` at the partition's registers
      - 256
      - 181
      - 138
-     - ``signoff-partition-4``, pending
+     - ``signoff-clean-1``
 
 Inside the partition the latest arrival is at a memory clock pin, whose
 timing is an estimate.
@@ -316,21 +313,21 @@ port, with a maximum delay of 1,005 ps each way and no hold check.
      - Hold (ps)
      - Run
    * - cluster with the partitions' views, ``func``
-     - +11.7 at SS
-     - +6.3 at FF
-     - ``signoff-cluster-3``, pending
+     - +38.2 at SS
+     - +7.5 at FF
+     - ``signoff-clean-1``
    * - cluster flat across the hierarchy, SS
-     - +33.4
+     - +56.8
      - +22.6
-     - ``flat-1``, pending
+     - ``signoff-clean-1``
    * - cluster flat across the hierarchy, FF
-     - +284.8
-     - +6.6
-     - ``flat-1``, pending
+     - +301.4
+     - +7.1
+     - ``signoff-clean-1``
    * - partition alone, ``func``
-     - +30.8 at SS
+     - +41.2 at SS
      - +7.2 at FF
-     - ``signoff-partition-4``, pending
+     - ``signoff-clean-1``
 
 Power
 -----
@@ -362,26 +359,26 @@ partition.
      - Run
    * - peak power of the cluster, workload at TT
      - 331.3 mW, of which 326.9 mW in the eight partitions
-     - ``signoff-cluster-3``, pending, estimate
+     - ``signoff-clean-1``, estimate
    * - peak power of a partition, workload at TT
      - 40.9 mW, of which 28.7 mW in its memories
-     - ``signoff-partition-4``, pending, estimate
+     - ``signoff-clean-1``, estimate
    * - power analysed for IR
-     - 1.25 times the peak: 8 x 51.1 mW in the partitions and 8.0 mW in the
-       top's cells
-     - ``ir-hier-1``, pending, estimate
+     - 1.25 times the peak: 8 x 51.1 mW in the partitions and 5.4 mW in the
+       top's cells, each instance at its workload power
+     - ``signoff-clean-1`` (``make ir-exact``), estimate
    * - drop of the whole cluster at 1.25 times peak, VDD
-     - 2.48% (15.6 mV, P5 at its outgoing snapshot memory) of the 3%
-     - ``ir-hier-1``, pending the exact analysis, estimate
+     - 2.43% (15.30 mV, P5 at its outgoing snapshot memory) of the 3%
+     - ``signoff-clean-1`` (``make ir-exact``), estimate
    * - drop of the whole cluster at 1.25 times peak, VSS
-     - 2.13% (13.4 mV, P5) of the 3%
-     - ``ir-hier-1``, pending the exact analysis, estimate
+     - 2.11% (13.29 mV, P7 at its outgoing snapshot memory) of the 3%
+     - ``signoff-clean-1`` (``make ir-exact``), estimate
    * - top alone at peak, sign-off
-     - 1.63% (11.4 mV) against 2.0%
-     - ``signoff-cluster-3``, pending
+     - 1.57% (11.0 mV) against 2.0%
+     - ``signoff-clean-1``
    * - partition alone at peak, sign-off
      - 0.32% (2.3 mV) against 0.4%
-     - ``signoff-partition-3``
+     - ``signoff-clean-1``
 
 The worst drop of both rails is in P5, beside the keep-out.
 

@@ -228,3 +228,21 @@ violations stand in the DRC column until a deck has run.
      -
      -
      -
+   * - `signoff-clean-1 <signoff-clean-1.rst>`_
+     - partition
+     - clean sign-off, 50c5cf4
+     - +41.2
+     - 0
+     - +7.2
+     -
+     - 0 beyond stock
+     - 10,851 core
+   * - `signoff-clean-1 <signoff-clean-1.rst>`_
+     - cluster
+     - clean sign-off, 50c5cf4
+     - +38.2
+     - 0
+     - +7.5
+     -
+     - 0 beyond stock
+     - 128,543 core
