@@ -246,3 +246,21 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 128,543 core
+   * - `release-1.0 <release-1.0.rst>`_
+     - partition
+     - release run, build of 50c5cf4
+     - +41.2
+     - 0
+     - +7.2
+     -
+     - 0 beyond stock
+     - 10,851 core
+   * - `release-1.0 <release-1.0.rst>`_
+     - cluster
+     - release run, build of 50c5cf4
+     - +38.2
+     - 0
+     - +7.5
+     -
+     - 0 beyond stock
+     - 128,543 core

@@ -10,7 +10,7 @@ candidates. The top passes the wavefront context snapshots from row to row,
 merges the substreams into tagged slice-data blocks with their entry points,
 and holds the register port and the memory BIST control.
 
-![The cluster after placement: P0 to P3 north, P7 to P4 south around the PLL keep-out](runs/cluster_place.png)
+![The routed cluster: P0 to P3 north, P7 to P4 south around the PLL keep-out](runs/cluster_final.png)
 
 The specification is in `doc/` (reStructuredText): the plan, the interface
 (every port, word format, register and reset outcome), the microarchitecture,
@@ -18,54 +18,66 @@ the workload derivation, the design review and the integration notes.
 
 ## Status
 
-RTL freeze is declared (commit c0ed00c); the plan's section "Outlines at RTL
-freeze" derives the outlines that 53% utilization gives: the partition is
-106.272 x 106.380 um and the top 520.56 x 259.74 um. Both levels are
-synthesized at full size, placed on their designed floorplans, routed and
-streamed to GDS with their hand-off views. The partition passes its whole
-sign-off run from a clean build, SIGNOFF PASS with 29 checks
-(`runs/signoff-partition-3.rst`) and again with the bench's new runs
-(`runs/signoff-partition-4.rst`), and the cluster's whole run on the routed
-partitions' views and GDS ends in SIGNOFF PASS with 29 checks
-(`runs/signoff-cluster-3.rst`). Flat timing across the hierarchy, scan shift
-through every chain, the BIST of all 40 memories and the hierarchical IR run
-pass on the final netlists and layouts. These runs were made stage by stage
-on one build; `make signoff`, which makes them in one go from a clean
-checkout, has not yet been run as a whole, so the design is not yet declared
-signed off. What stays open is listed in `signoff/pending` with its figure:
-the mutants that no port shows, each with its reason.
+The design is signed off: one `make -k signoff` from a clean checkout of
+commit 50c5cf4 built both levels through a post-route ECO stage, and both
+sign-off runs of that build end in SIGNOFF PASS (`runs/signoff-clean-1.rst`).
+The project's own checks pass on the same build: scan shift through all 8
+and 17 chains, the BIST of all 40 memories, the latency runs, four-state
+reset, flat timing across the hierarchy, the floorplan and scan targets with
+the SLVT share and channels, the exact IR run on the routed grids, and
+equivalence of the placed partition. The release runs (`--release`) of both
+levels on that build also end in SIGNOFF PASS, with 29 and 30 checks, the
+record check among them (`runs/release-1.0.rst`). Release 1.0 is the commit
+that adds that record; the commits after 50c5cf4 change no RTL, bench,
+constraint or flow file, only records and documents.
+
+Open, in `signoff/pending`: the mutants that survive the sign-off command's
+draw, one in the partition and six in the cluster. Six are judged
+equivalent by reasoning and one changes only cycle timing; none is proved or
+killed yet (finding F5 of the design review). The mutant checks pass with
+them, because 96.7% and 90.0% of the mutants are caught against bars of
+85%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +30.8 ps, hold +7.2 ps | `signoff-partition-4` |
-| Core clock, cluster | same | setup +11.7 ps, hold +6.3 ps | `signoff-cluster-3` |
-| Cluster across the hierarchy | setup and hold met flat | setup +33.4 ps, hold +22.6 ps at SS; +284.8 ps, +6.6 ps at FF | `flat-1` (layout of f298b82) |
-| Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 (plan corrected to about 33,000) | `lanes`, `signoff-partition-3` |
-| Top cells of its own | about 10,000 planned | 5,913 synthesized | `signoff-cluster-3` |
-| Partition utilization | 53%, near square | 53% at the floorplan (106.27 x 106.38 um), 59% placed | `make floorplan-check` on `cluster-route-2` |
-| Top channels | at most 12 um | 10.8 um | `cluster-route-2` |
-| SLVT share | at most 35% of cells | partition 3.5%, top 10.0% of placed logic cells | `make floorplan-check` on `cluster-route-2` |
-| Static IR drop, partition | 0.4% at peak (0.5% at 1.25x) | 0.32% at 40.9 mW; fed only at the top's vias 0.48% at 1.25x | `signoff-partition-3`, `ir-hier-1` |
-| Static IR drop, top | 2.0% at peak (2.5% at 1.25x) | 1.63% at 331 mW; with the partitions' grids 2.48% in all (VDD, P5) at 1.25x, against 3.0% for both levels | `signoff-cluster-3`, `ir-hier-1` |
-| Power | none stated | partition 40.9 mW, cluster 331.3 mW in the workload run at TT | `signoff-partition-4`, `signoff-cluster-3` |
-| Partition throughput | 275 pixels per kcycle | 396 | `signoff-partition-4` (bench `test=workload`) |
-| Cluster throughput | 2,000 pixels per kcycle | 3,158 | `signoff-cluster-3` (bench `test=workload`) |
-| Clock tree, partition | slew at most 60 ps at TT | 24 ps; latency 256 ps at SS, skew 20 ps | `signoff-partition-2`, `signoff-partition-3` |
-| Clock tree, cluster | slew at most 60 ps at TT | 24 ps; latency 591 ps at SS, skew 26 ps | `signoff-cluster-3` |
-| Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts on the routed netlists of both levels | `cluster-route-2` |
-| Memory BIST | all 40 macros, shown on the final netlist | all 40 pass on the routed netlists of both levels; a stuck cell planted in one memory is reported at that memory alone, in five runs over every memory kind | `make bist-check-cluster` on `cluster-route-2` |
-| Coverage, mutants | the sign-off command's bars | partition 99.6% lines, 96.7% of mutants; cluster 99.2% lines, 90.0% of mutants | `signoff-partition-4`, `signoff-cluster-3` |
+| Core clock, partition | 995 MHz at SS with 5% OCV, every mode and corner | setup +41.2 ps, hold +7.2 ps | `signoff-clean-1` |
+| Core clock, cluster | same | setup +38.2 ps, hold +7.5 ps | `signoff-clean-1` |
+| Cluster across the hierarchy | setup and hold met flat | setup +56.8 ps, hold +22.6 ps at SS; +301.4 ps, +7.1 ps at FF; every net annotated or in a stated class | `signoff-clean-1` (`make flat-timing`) |
+| Outline, partition | at most 11,306 um2 | 11,305.2 um2 (106.272 x 106.380 um) | `signoff-clean-1` |
+| Outline, cluster | at most 135,211 um2 | 135,210.3 um2 (520.56 x 259.74 um) | `signoff-clean-1` |
+| Partition cells | about 27,000 planned | 33,468 synthesized with `LANES` 2 (plan corrected to about 33,000) | `lanes`, `signoff-clean-1` |
+| Top cells of its own | about 10,000 planned | 5,910 synthesized | `signoff-clean-1` |
+| Partition utilization | 53%, near square | 53% at the floorplan, 59.1% placed | `signoff-clean-1` (`make floorplan-check`) |
+| Top channels | at most 12 um | 10.8 um | `signoff-clean-1` (`make floorplan-check`) |
+| SLVT share | at most 35% of cells | partition 3.5%, top 10.4% of placed logic cells | `signoff-clean-1` (`make floorplan-check`) |
+| Static IR drop, partition | 0.4% at peak | 0.32% at 40.86 mW | `signoff-clean-1` |
+| Static IR drop, top | 2.0% at peak | 1.57% at 331.26 mW | `signoff-clean-1` |
+| Static IR drop, both levels | 3.0% at 1.25 times peak | VDD 2.429% (15.30 mV, P5), VSS 2.109% (13.29 mV, P7), exact flat solve of the routed grids | `signoff-clean-1` (`make ir-exact`) |
+| Power | none stated | partition 40.86 mW, cluster 331.26 mW in the workload run at TT | `signoff-clean-1` |
+| Partition throughput | 275 pixels per kcycle | 396 | `signoff-clean-1` (bench `test=workload`) |
+| Cluster throughput | 2,000 pixels per kcycle | 3,158 | `signoff-clean-1` (bench `test=workload`) |
+| Snapshot move | at most 54 cycles | 42 cycles, every move on RTL and final netlists | `signoff-clean-1` (`make latency-netlist`) |
+| Same-context bins | one a cycle with the forwarded state | 320 bins in 320 cycles | `signoff-clean-1` (`make latency-netlist`) |
+| Clock tree, partition | slew at most 60 ps at TT | 24.3 ps; latency 256 ps at SS, skew 19.6 ps | `signoff-clean-1` |
+| Clock tree, cluster | slew at most 60 ps at TT | 23.4 ps; latency 566 ps at SS, skew 32.7 ps | `signoff-clean-1` |
+| Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts on the final netlists | `signoff-clean-1` (`make scan-check-*`) |
+| Memory BIST | all 40 macros, shown on the final netlist | all 40 pass on the final netlists; a stuck cell planted in one memory is reported at that memory alone, in five runs over every memory kind | `signoff-clean-1` (`make bist-check-cluster`) |
+| Coverage, mutants | the sign-off command's bars | partition 99.6% lines, 96.7% of mutants; cluster 99.2% lines, 90.0% of mutants | `signoff-clean-1` |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock rules, in 36 of 121 partition windows and 276 of 1,378 cluster windows | `signoff-clean-1` |
 
-Figures come from the runs recorded in `runs/`, on the builds of commits
-d97aa20 (partition) and f298b82 (cluster); later commits change neither
-layout. Figures that involve the memories rest on their typical-only
-timing views and on the power that the specification assumes for them, so
-they are estimates.
+Figures that involve the memories rest on their typical-only timing views
+and on the power that the specification assumes for them, so they are
+estimates. The sign-off command's DRC reads a sample of the windows, so most
+of the cluster's windows have not been read by any run.
+
+The hand-off views are built by `make handoff` from the final databases
+(see `doc/integration.rst`); the release record lists their manifest.
 
 ## Building
 
-The project needs the sign-off command `signoff` (1.6d), the chip tools that
-`tools/README.rst` lists, Verilator 5 and Python 3. `build/` is made by the
+The project needs the sign-off command `signoff` (1.6d), which is the
+project's sign-off, the chip tools that `tools/README.rst` lists, Verilator 5,
+ngspice and Python 3. `build/` is made by the
 flow and is never committed.
 
 | Command | What it does |
