@@ -27,9 +27,9 @@ reset, flat timing across the hierarchy, the floorplan and scan targets with
 the SLVT share and channels, the exact IR run on the routed grids, and
 equivalence of the placed partition. The release runs (`--release`) of both
 levels on that build also end in SIGNOFF PASS, with 29 and 30 checks, the
-record check among them (`runs/release-1.0.rst`). Release 1.0 is the commit
-that adds that record; the commits after 50c5cf4 change no RTL, bench,
-constraint or flow file, only records and documents.
+record check among them (`runs/release-1.0.rst`). Release 1.0 is commit
+12d8c97, which adds that record; the commits after 50c5cf4 change no RTL,
+bench, constraint or flow file, only records and documents.
 
 Open, in `signoff/pending`: the mutants that survive the sign-off command's
 draw, one in the partition and six in the cluster. Six are judged
