@@ -197,7 +197,11 @@ row.
        two of the equivalence arguments rest: split_cu_flag only on the grid
        of a CU above 8x8, and the snapshot credit rule at the ports. No
        survivor has been proved equivalent or killed yet, so all seven stay
-       in ``signoff/pending`` with their reasons.
+       in ``signoff/pending`` with their reasons. The interface chapter
+       (Link protocol) now states that cycle timing inside the throughput and
+       snapshot bounds is not part of the interface, so the survivor in
+       ``binarizer_packer`` (``pending_closed``), which changes only how
+       bypass bins are grouped into cycles, needs no test of its timing.
      - sign-off mutants check (``signoff-clean-1``: 96.7% and 90.0% caught)
    * - F6
      - CI took 31 to 41 minutes against the 20 aimed at, because it routed

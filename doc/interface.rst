@@ -17,6 +17,13 @@ accepts a beat while the logic behind it is in reset: ``ready`` reads 0 during
 reset and in the first cycle after the reset ends, and ``valid`` reads 0 during
 reset.
 
+The interface fixes which beats cross each link and in which order, not the
+cycles in which they cross. A design that moves the same beats in the same
+order at other cycles conforms, as long as it meets the throughput that the
+workload chapter sets (275 pixels per 1,000 cycles for a partition, 2,000 for
+the cluster) and the snapshot move's bound of 54 cycles. How many bypass bins
+the coder takes in one cycle is therefore not part of the interface.
+
 Inside the partition every port is registered, with one exception. The
 ``ready`` input of an output link (``rate_rsp_ready``, ``sub_ready``) drives
 the load enable of that link's output register directly, because a registered
