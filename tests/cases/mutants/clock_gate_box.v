@@ -1,0 +1,8 @@
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+endmodule
