@@ -543,8 +543,8 @@ read is no stage of its own. A move must end within 54 cycles.
 BIST
 ----
 
-``bist_start`` is accepted only while ``rst_n`` is 1, the partition has been
-out of reset for at least one cycle, and ``sts_idle`` is 1. Otherwise it is
+``bist_start`` is accepted only while ``rst_n`` is 1, from the third cycle
+after ``rst_n`` rises, and while ``sts_idle`` is 1. Otherwise it is
 ignored. Once accepted, the partition runs march C- over each of its five
 macros in turn. While it runs, ``syn_ready``, ``rate_req_ready`` and the
 snapshot credit stay 0, and ``sts_idle`` is 0. At the end ``bist_done`` rises
@@ -660,7 +660,8 @@ register lives in the ``clk`` domain, so every access crosses into it.
    * - 0x01
      - CONTROL
      - write
-     - bit 0 written as 1 starts BIST in every idle partition; reads 0
+     - bit 0 written as 1 requests a BIST start in all eight partitions
+       (see below); reads 0
    * - 0x02
      - STATUS
      - read
@@ -690,9 +691,20 @@ register lives in the ``clk`` domain, so every access crosses into it.
 
 Other addresses read 0 and ignore writes. An access is performed once. Two
 accesses never overlap, because the handshake admits one at a time, so the
-order of accesses to one address is the order of the requests. A BIST start
-and a partition's traffic meet at the partition: the start is refused unless
-the partition is idle, and STATUS bit 16 is set.
+order of accesses to one address is the order of the requests.
+
+A CONTROL write with bit 0 set is a start request. The request starts BIST in
+all eight partitions when the idle bits of STATUS [7:0] all read 1 in the
+cycle in which the write is performed, and in none of them otherwise. A
+refused request sets STATUS bit 16 and an accepted one clears it. The bit
+keeps its value until the next start request or ``rst_n``. A CONTROL write
+with bit 0 clear has no effect on BIST or on bit 16.
+
+An accepted start still meets each partition's own idle check (see BIST). A
+partition that has become busy since its idle bit was sampled, for example by
+a beat taken in the cycles around the request, ignores the start. Its
+``bist_done`` stays 0 while the other partitions run the test, and bit 16
+stays 0.
 
 Resets
 ------
@@ -702,8 +714,14 @@ BIST control and every register. The output links read ``valid`` 0 and the
 input links ``ready`` 0 until the first cycle after the reset ends. An access
 on the register port that is waiting for the core is not acknowledged during
 the core reset. It is performed in the first cycles after the reset ends,
-then acknowledged. A CONTROL write that waited so starts BIST, since the
-partitions are then idle.
+then acknowledged. A CONTROL write that waited so is performed in the first
+cycle after the reset, when the idle bits read 1, so it is not refused. It
+starts no partition either, because the start reaches each partition in the
+second cycle after the partition's ``rst_n`` rises, which is too early for the
+partition to accept it. STATUS then reads bit 16 and every ``bist_done`` as 0,
+and a second CONTROL write starts BIST. The idle bits read 0 in the third
+cycle after the reset, so a start request performed in that cycle is
+refused.
 
 ``reg_rst_n`` alone resets the register port's handshake on both sides of the
 crossing, without creating a request. An access in progress is cancelled: a
