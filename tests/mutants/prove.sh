@@ -18,6 +18,10 @@ for wire in take_req take_ctu send_req send_row ctx_wr_en ctx_wr_idx ctx_wr_stat
     shadow_free+=" --free $wire"
 done
 
+# snapshot_in_enable holds only behind a sender that keeps the credit rule and with no
+# load request in test mode; each .free row drops one of the two and must differ
+snapshot_files="snapshot_credit_sender.sv fakeram7_64x28.sv"
+
 # row | expected | engine | top | left tree | right tree | added files | options
 rows=$(cat <<EOF
 byte_packer_run_after_first | proved | checker | byte_packer | rtl | byte_packer_run_after_first | |
@@ -30,6 +34,10 @@ decode_new_rows.module | differs | search | binarizer_decode | rtl | decode_new_
 shadow_gate_clock.view | proved | search | ctx_array | shadow_gate_clock | shadow_gate_clock.view | | --phased --constant scan_en=0
 shadow_gate_clock.original | differs | search | ctx_array | shadow_gate_clock | rtl | | --phased --constant scan_en=0
 shadow_gate_clock | proved | search | cabac_partition | rtl | shadow_gate_clock.view | fakeram7_64x28.sv | --constant scan_en=0 $shadow_cuts $shadow_free
+snapshot_in_enable | proved | search | snapshot_credit_sender | rtl | snapshot_in_enable | $snapshot_files |
+snapshot_in_enable.free_sender | differs | search | snapshot_credit_sender | rtl | snapshot_in_enable | $snapshot_files | --free sent
+snapshot_in_enable.free_load | differs | search | snapshot_credit_sender | rtl | snapshot_in_enable | $snapshot_files | --free load_wanted
+control_snapshot_load_read | differs | search | snapshot_credit_sender | rtl | control_snapshot_load_read | $snapshot_files |
 EOF
 )
 
