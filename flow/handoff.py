@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--merged", nargs=4, metavar=("GDS", "TOP", "CELL", "COUNT"))
     parser.add_argument("--file", nargs=3, action="append", default=[], metavar=("DEST", "SOURCE", "RUN"),
                         help="RUN is the log of the run that wrote SOURCE, or 'committed'")
+    parser.add_argument("--note", action="append", default=[], help="a line for the manifest's header")
     options = parser.parse_args()
 
     # every input before anything is copied
@@ -71,6 +72,7 @@ def main():
             notes.append(f"cells without layout in it: {' '.join(empty)}")
         print(f"handoff: {notes[-2]}")
 
+    notes += options.note
     commit = git("rev-parse", "HEAD").strip()
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
     tree = "clean" if not changed else "modified"

@@ -12,12 +12,17 @@ handoff_views := $(handoff_partition)/views
 HANDOFF_STAGE ?= 6_final
 HANDOFF_STAGE_LOG ?= 6_eco.log
 
-# the exact IR run's table per placement, its maps per rail at 1.25 times peak, and its log;
-# the maps come with the table
+# the exact IR run's table per placement, its maps per rail at 1.25 times peak, and its log,
+# at the specification's load and at the conservative memory power; the maps come with the table
 IR_EXACT_TABLE ?= $(handoff_cluster)/pnr/ir_exact.txt
 IR_EXACT_MAPS ?= $(handoff_cluster)/pnr/ir_exact_VDD.png $(handoff_cluster)/pnr/ir_exact_VSS.png
 IR_EXACT_LOG ?= $(handoff_cluster)/pnr/ir_exact.log
 $(IR_EXACT_MAPS): $(IR_EXACT_TABLE)
+IR_CONSERVATIVE_TABLE ?= $(handoff_cluster)/pnr/ir_exact_conservative.txt
+IR_CONSERVATIVE_MAPS ?= $(handoff_cluster)/pnr/ir_exact_conservative_VDD.png \
+	$(handoff_cluster)/pnr/ir_exact_conservative_VSS.png
+IR_CONSERVATIVE_LOG ?= $(handoff_cluster)/pnr/ir_exact_conservative.log
+$(IR_CONSERVATIVE_MAPS): $(IR_CONSERVATIVE_TABLE)
 
 .PHONY: handoff
 
@@ -74,13 +79,17 @@ handoff_files = \
 			$(HANDOFF_RUNS)/$(session).log \
 		--file $(firstword $(subst ., ,$(session)))/clock/$(session).rpt $(HANDOFF_RUNS)/$(session).rpt \
 			$(HANDOFF_RUNS)/$(session).log) \
-	$(foreach file,$(IR_EXACT_TABLE) $(IR_EXACT_MAPS),--file cabac_cluster/ir/$(notdir $(file)) $(file) $(IR_EXACT_LOG))
+	$(foreach file,$(IR_EXACT_TABLE) $(IR_EXACT_MAPS),--file cabac_cluster/ir/$(notdir $(file)) $(file) $(IR_EXACT_LOG)) \
+	$(foreach file,$(IR_CONSERVATIVE_TABLE) $(IR_CONSERVATIVE_MAPS),--file cabac_cluster/ir/$(notdir $(file)) $(file) \
+		$(IR_CONSERVATIVE_LOG))
 
 # the views of the final build in one folder with their manifest; outside CI
 handoff: $(handoff_cluster)/pnr/6_final.gds $(handoff_partition)/pnr/6_final.gds \
 		$(handoff_views)/cabac_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(handoff_views)/cabac_partition_$(corner).lib) \
 		$(foreach level,cabac_partition cabac_cluster,$(BUILD)/$(level)/pnr/6_final.v $(BUILD)/$(level)/pnr/6_final.spef) \
 		$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_RUNS)/$(session).rpt) $(HANDOFF_RUNS)/cabac_cluster.lef \
-		$(IR_EXACT_TABLE) $(IR_EXACT_MAPS) flow/handoff.py
+		$(IR_EXACT_TABLE) $(IR_EXACT_MAPS) $(IR_CONSERVATIVE_TABLE) $(IR_CONSERVATIVE_MAPS) flow/handoff.py
 	python3 flow/handoff.py --out $(HANDOFF) --merged $(handoff_cluster)/pnr/6_final.gds cabac_cluster cabac_partition 8 \
+		--note "cabac_cluster/ir/ir_exact.txt and its maps take the specification's peak load, each memory at its assumed power" \
+		--note "cabac_cluster/ir/ir_exact_conservative.txt and its maps take each memory at its Liberty plus assumed power" \
 		$(handoff_files)

@@ -8,60 +8,76 @@ CIRCUIT_RUN ?= ngspice -b
 # exact run: the top's routed grid and eight copies of the partition's, solved flat per rail,
 # each level at the instance powers of its own workload run
 IR_EXACT := $(BUILD)/cabac_cluster/pnr
-IR_EXACT_WORK := $(IR_EXACT)/ir_exact
 IR_EXACT_RAILS ?= 2
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 partition_run := $(SIGNOFF_RUNS)/cabac_partition
 cluster_run := $(SIGNOFF_RUNS)/cabac_cluster
 
+# one run per memory basis, by file stem: ir_exact takes each memory at its assumed power
+# alone, which is the specification's peak load; ir_exact_conservative adds the memory's
+# Liberty power to it, as the sign-off command's own power and IR figures do
+ir_exact_stems := ir_exact ir_exact_conservative
+ir_basis_ir_exact := spec
+ir_basis_ir_exact_conservative := conservative
+
 .PHONY: ir-exact
 
-$(IR_EXACT_WORK)/ir_exact.inputs: STAMP_SETTINGS = IR_SCALE=$(IR_SCALE) IR_SUPPLY_V=$(IR_SUPPLY_V)
-$(IR_EXACT_WORK)/ir_exact.inputs: $(partition_run)/power/instances.tsv $(partition_run)/report.json \
+$(ir_exact_stems:%=$(IR_EXACT)/%/ir_exact.inputs): STAMP_SETTINGS = IR_SCALE=$(IR_SCALE) IR_SUPPLY_V=$(IR_SUPPLY_V)
+$(ir_exact_stems:%=$(IR_EXACT)/%/ir_exact.inputs): $(IR_EXACT)/%/ir_exact.inputs: \
+		$(partition_run)/power/instances.tsv $(partition_run)/report.json \
 		$(cluster_run)/power/instances.tsv $(cluster_run)/report.json \
 		signoff/cabac_partition.limits.toml signoff/cabac_cluster.limits.toml FORCE
 	$(stamp)
 
-$(IR_EXACT_WORK)/partition.power: $(IR_EXACT_WORK)/ir_exact.inputs flow/cabac_cluster/ir_exact.py
-	python3 flow/cabac_cluster/ir_exact.py powers $(partition_run)/power/instances.tsv $(partition_run)/report.json \
-		signoff/cabac_partition.limits.toml $(IR_SCALE) $@.tmp
+# power lists, with the composition of each level beside them
+$(ir_exact_stems:%=$(IR_EXACT)/%/partition.power): $(IR_EXACT)/%/partition.power: $(IR_EXACT)/%/ir_exact.inputs \
+		flow/cabac_cluster/ir_exact.py
+	python3 flow/cabac_cluster/ir_exact.py powers $(ir_basis_$*) $(partition_run)/power/instances.tsv \
+		$(partition_run)/report.json signoff/cabac_partition.limits.toml $(IR_SCALE) $@.tmp > $@.log || (cat $@.log; exit 1)
+	@cat $@.log
 	@mv $@.tmp $@
 
-$(IR_EXACT_WORK)/top.power: $(IR_EXACT_WORK)/ir_exact.inputs flow/cabac_cluster/ir_exact.py
-	python3 flow/cabac_cluster/ir_exact.py powers $(cluster_run)/power/instances.tsv $(cluster_run)/report.json \
-		signoff/cabac_cluster.limits.toml $(IR_SCALE) $@.tmp cabac_partition $(partition_run)/report.json
+$(ir_exact_stems:%=$(IR_EXACT)/%/top.power): $(IR_EXACT)/%/top.power: $(IR_EXACT)/%/ir_exact.inputs \
+		flow/cabac_cluster/ir_exact.py
+	python3 flow/cabac_cluster/ir_exact.py powers $(ir_basis_$*) $(cluster_run)/power/instances.tsv \
+		$(cluster_run)/report.json signoff/cabac_cluster.limits.toml $(IR_SCALE) $@.tmp \
+		cabac_partition $(partition_run)/power/instances.tsv $(partition_run)/report.json \
+		signoff/cabac_partition.limits.toml > $@.log || (cat $@.log; exit 1)
+	@cat $@.log
 	@mv $@.tmp $@
 
 # supply decks of each level, written by the router
-$(IR_EXACT)/ir_exact_partition.log: $(BUILD)/cabac_partition/pnr/6_final.odb $(IR_EXACT_WORK)/partition.power \
-		flow/cabac_cluster/ir_exact_partition.tcl flow/cabac_cluster/ir_exact_powers.tcl
-	$(PARTITION_LAYOUT) THREADS=$(IR_JOBS) PARTITION_DB=$(abspath $<) POWER_LIST=$(abspath $(IR_EXACT_WORK)/partition.power) \
-		IR_DIR=$(abspath $(IR_EXACT)) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+$(ir_exact_stems:%=$(IR_EXACT)/%_partition.log): $(IR_EXACT)/%_partition.log: $(BUILD)/cabac_partition/pnr/6_final.odb \
+		$(IR_EXACT)/%/partition.power flow/cabac_cluster/ir_exact_partition.tcl flow/cabac_cluster/ir_exact_powers.tcl
+	$(PARTITION_LAYOUT) THREADS=$(IR_JOBS) PARTITION_DB=$(abspath $<) POWER_LIST=$(abspath $(IR_EXACT)/$*/partition.power) \
+		IR_DIR=$(abspath $(IR_EXACT)) IR_NAME=$* IR_SUPPLY_V=$(IR_SUPPLY_V) \
 		$(LAYOUT_RUN) flow/cabac_cluster/ir_exact_partition.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
 	@mv $@.tmp $@
 	@grep -h "^ir_exact:" $@
 
-$(IR_EXACT)/ir_exact_top.log: $(IR_EXACT)/6_final.odb $(IR_EXACT_WORK)/top.power flow/cabac_cluster/ir_exact_top.tcl \
-		flow/cabac_cluster/ir_exact_powers.tcl flow/cabac_cluster/bumps.tcl
-	$(CLUSTER_LAYOUT) THREADS=$(IR_JOBS) TOP_DB=$(abspath $<) POWER_LIST=$(abspath $(IR_EXACT_WORK)/top.power) \
-		IR_DIR=$(abspath $(IR_EXACT)) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+$(ir_exact_stems:%=$(IR_EXACT)/%_top.log): $(IR_EXACT)/%_top.log: $(IR_EXACT)/6_final.odb $(IR_EXACT)/%/top.power \
+		flow/cabac_cluster/ir_exact_top.tcl flow/cabac_cluster/ir_exact_powers.tcl flow/cabac_cluster/bumps.tcl
+	$(CLUSTER_LAYOUT) THREADS=$(IR_JOBS) TOP_DB=$(abspath $<) POWER_LIST=$(abspath $(IR_EXACT)/$*/top.power) \
+		IR_DIR=$(abspath $(IR_EXACT)) IR_NAME=$* IR_SUPPLY_V=$(IR_SUPPLY_V) \
 		$(LAYOUT_RUN) flow/cabac_cluster/ir_exact_top.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
 	@mv $@.tmp $@
 	@grep -h "^ir_exact:" $@
 
-# the flat solves, then the maps whatever the verdict; a failed run leaves no ir_exact.txt
-$(IR_EXACT)/ir_exact.txt: $(IR_EXACT)/ir_exact_top.log $(IR_EXACT)/ir_exact_partition.log flow/cabac_cluster/ir_exact.py \
-		flow/ir_map.py
-	@rm -f $@ $(IR_EXACT)/ir_exact_failed.txt $(foreach rail,VDD VSS,$(IR_EXACT)/ir_exact_$(rail).voltage.csv $(IR_EXACT)/ir_exact_$(rail).png)
-	python3 flow/cabac_cluster/ir_exact.py solve $(IR_EXACT) $(IR_SUPPLY_V) $(IR_LIMIT_PCT) $(IR_SCALE) $(IR_EXACT_RAILS) \
-		$@.tmp $(CIRCUIT_RUN) > $(IR_EXACT)/ir_exact.log 2>&1; status=$$?; \
+# the flat solves, then the maps whatever the verdict; a failed run leaves no table
+$(ir_exact_stems:%=$(IR_EXACT)/%.txt): $(IR_EXACT)/%.txt: $(IR_EXACT)/%_top.log $(IR_EXACT)/%_partition.log \
+		flow/cabac_cluster/ir_exact.py flow/ir_map.py
+	@rm -f $@ $(IR_EXACT)/$*_failed.txt $(foreach rail,VDD VSS,$(IR_EXACT)/$*_$(rail).voltage.csv $(IR_EXACT)/$*_$(rail).png)
+	cat $(IR_EXACT)/$*/partition.power.log $(IR_EXACT)/$*/top.power.log > $(IR_EXACT)/$*.log; \
+	python3 flow/cabac_cluster/ir_exact.py solve $(ir_basis_$*) $(IR_EXACT) $* $(IR_SUPPLY_V) $(IR_LIMIT_PCT) $(IR_SCALE) \
+		$(IR_EXACT_RAILS) $@.tmp $(CIRCUIT_RUN) >> $(IR_EXACT)/$*.log 2>&1; status=$$?; \
 	size=$$(sed -n 's/.*outline:.*die \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(IR_EXACT)/2_floorplan.log); \
 	test -n "$$size" || status=1; \
-	for rail in VDD VSS; do test -f $(IR_EXACT)/ir_exact_$$rail.voltage.csv || continue; \
-		python3 flow/ir_map.py $(IR_EXACT)/ir_exact_$$rail.voltage.csv $$rail $(IR_SUPPLY_V) $$size \
-		$(IR_EXACT)/ir_exact_$$rail.png - >> $(IR_EXACT)/ir_exact.log 2>&1 || status=1; done; \
-	if [ -f $@.tmp ]; then cat $@.tmp; else tail -3 $(IR_EXACT)/ir_exact.log; status=1; fi; \
-	if [ $$status -ne 0 ]; then test -f $@.tmp && mv $@.tmp $(IR_EXACT)/ir_exact_failed.txt; exit 1; fi; \
+	for rail in VDD VSS; do test -f $(IR_EXACT)/$*_$$rail.voltage.csv || continue; \
+		python3 flow/ir_map.py $(IR_EXACT)/$*_$$rail.voltage.csv $$rail $(IR_SUPPLY_V) $$size \
+		$(IR_EXACT)/$*_$$rail.png - >> $(IR_EXACT)/$*.log 2>&1 || status=1; done; \
+	if [ -f $@.tmp ]; then cat $@.tmp; else tail -3 $(IR_EXACT)/$*.log; status=1; fi; \
+	if [ $$status -ne 0 ]; then test -f $@.tmp && mv $@.tmp $(IR_EXACT)/$*_failed.txt; exit 1; fi; \
 	mv $@.tmp $@
 
-ir-exact: $(IR_EXACT)/ir_exact.txt
+# the specification's load first, as the main result
+ir-exact: $(ir_exact_stems:%=$(IR_EXACT)/%.txt)

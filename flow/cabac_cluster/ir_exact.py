@@ -1,12 +1,16 @@
-"""usage: ir_exact.py powers TABLE REPORT_JSON LIMITS_TOML SCALE OUT [BLOCK_CELL BLOCK_REPORT_JSON]
-       ir_exact.py solve DIR SUPPLY_V LIMIT_PCT SCALE JOBS TABLE SOLVER...
+"""usage: ir_exact.py powers BASIS TABLE REPORT_JSON LIMITS_TOML SCALE OUT
+                        [BLOCK_CELL BLOCK_TABLE BLOCK_REPORT_JSON BLOCK_LIMITS_TOML]
+       ir_exact.py solve BASIS DIR STEM SUPPLY_V LIMIT_PCT SCALE JOBS TABLE SOLVER...
 
 'powers' writes each instance's power in watts, scaled, from a workload run's
-power table, with the memories' assumed power from the limits added, and
-checks the sum against that run's report. A block cell draws the power of
-its own run. 'solve' joins the top's supply deck and eight copies of the
-partition's at the top's M6-M7 vias, solves each rail flat and exits 1 when
-a rail's worst drop is over LIMIT_PCT of SUPPLY_V."""
+power table. BASIS 'spec' takes each memory at the power that the limits
+assume for it, 'conservative' adds that to the memory's Liberty power as the
+run's report does. The conservative sums are checked against the report
+whatever the basis. A block cell draws the power of its own table on the same
+basis. 'solve' joins the top's supply deck STEM_top_RAIL.sp in DIR and eight
+copies of the partition's STEM_partition_RAIL.sp at the top's M6-M7 vias,
+solves each rail flat in DIR/STEM and exits 1 when a rail's worst drop is over
+LIMIT_PCT of SUPPLY_V."""
 import array
 import concurrent.futures
 import csv
@@ -63,37 +67,79 @@ def read_figures(path):
         fail(f"no power figures in {path} ({error})")
 
 
-def powers(table_path, report, limits, scale, out, block_cell=None, block_report=None):
+BASES = {
+    "spec": "each memory at its assumed power alone, the specification's peak load",
+    "conservative": "each memory at its Liberty power plus its assumed power",
+}
+
+
+def level_powers(table_path, report, limits, basis, block_cell=None, block_watts=0.0):
+    """Each instance's unscaled power on the basis, and the level's parts in
+    watts: cells, memories' Liberty power and their assumed power."""
     with open(limits, "rb") as stream:
         assumed = tomllib.load(stream).get("power", {}).get("macro_mw", {})
     power_mw, macro_mw = read_figures(report)
-    block_mw = read_figures(block_report)[0] if block_cell else 0.0
-    cells = macros = 0.0
+    used = []
+    parts = dict.fromkeys(("cells", "liberty", "assumed"), 0.0)
     blocks = 0
-    with open(out, "w") as listing:
-        for name, cell, watts in read_table(table_path):
-            if cell == block_cell:
-                watts = block_mw / 1000
-                blocks += 1
-            elif cell in assumed:
-                watts += assumed[cell] / 1000
-                macros += watts
-            else:
-                cells += watts
-            listing.write(f"{name}\t{scale * watts:.9e}\n")
+    for name, cell, watts in read_table(table_path):
+        if cell == block_cell:
+            used.append((name, block_watts))
+            blocks += 1
+        elif cell in assumed:
+            parts["liberty"] += watts
+            parts["assumed"] += assumed[cell] / 1000
+            used.append((name, assumed[cell] / 1000 + (watts if basis == "conservative" else 0.0)))
+        else:
+            parts["cells"] += watts
+            used.append((name, watts))
 
     # a cluster's report counts each block at the power of the block's run at that time
+    memories = parts["liberty"] + parts["assumed"]
     expected = power_mw - macro_mw if block_cell else power_mw
-    measured = cells if block_cell else cells + macros
+    measured = parts["cells"] if block_cell else parts["cells"] + memories
     if abs(measured * 1000 - expected) > TOTAL_TOLERANCE * expected:
         fail(f"{table_path} sums to {measured * 1000:.4f} mW where {report} gives {expected:.4f} mW")
-    if not block_cell and abs(macros * 1000 - macro_mw) > TOTAL_TOLERANCE * macro_mw:
-        fail(f"the memories of {table_path} sum to {macros * 1000:.4f} mW where {report} gives {macro_mw:.4f} mW")
+    if not block_cell and abs(memories * 1000 - macro_mw) > TOTAL_TOLERANCE * macro_mw:
+        fail(f"the memories of {table_path} sum to {memories * 1000:.4f} mW where {report} gives {macro_mw:.4f} mW")
+    return used, parts, blocks
+
+
+def powers(basis, table_path, report, limits, scale, out, block_cell=None, block_table=None, block_report=None,
+           block_limits=None):
+    if basis not in BASES:
+        fail(f"basis {basis}, not one of {' '.join(BASES)}")
+    with open(report) as stream:
+        level = json.load(stream).get("name", os.path.basename(report))
+    block_parts = dict.fromkeys(("cells", "liberty", "assumed"), 0.0)
+    block_watts = 0.0
     if block_cell:
-        print(f"ir_exact: own cells {cells * 1000:.4f} mW and {blocks} x {block_cell} {block_mw:.4f} mW, "
-              f"times {scale}")
-    else:
-        print(f"ir_exact: cells {cells * 1000:.4f} mW and memories {macros * 1000:.4f} mW, times {scale}")
+        block_used, block_parts, _ = level_powers(block_table, block_report, block_limits, basis)
+        block_watts = sum(watts for _, watts in block_used)
+    used, parts, blocks = level_powers(table_path, report, limits, basis, block_cell, block_watts)
+    with open(out, "w") as listing:
+        for name, watts in used:
+            listing.write(f"{name}\t{scale * watts:.9e}\n")
+
+    # composition in mW: the tables with the assumed memory power, and the basis before and after scaling
+    rows = [("cells", parts["cells"], parts["cells"])]
+    each = ""
+    if block_cell:
+        rows = [("own cells", parts["cells"], parts["cells"]),
+                (f"{block_cell} cells, {blocks} x", blocks * block_parts["cells"], blocks * block_parts["cells"])]
+        parts = {key: value + blocks * block_parts[key] for key, value in parts.items()}
+        each = f", {blocks} x"
+    liberty_used = parts["liberty"] if basis == "conservative" else 0.0
+    rows += [(f"memories, Liberty{each}", parts["liberty"], liberty_used),
+             (f"memories, assumed{each}", parts["assumed"], parts["assumed"])]
+    rows.append(("total", sum(row[1] for row in rows), sum(row[2] for row in rows)))
+    print(f"ir_exact: {level} in mW, {basis} basis, {BASES[basis]}")
+    print(f"ir_exact:   {'':<30} {'tables':>9} {basis:>12} {f'x {scale}':>9}")
+    for label, tabled, taken in rows:
+        print(f"ir_exact:   {label:<30} {tabled * 1000:9.4f} {taken * 1000:12.4f} {scale * taken * 1000:9.4f}")
+    if block_cell:
+        print(f"ir_exact:   {blocks} x {block_cell} at {block_watts * 1000:.4f} mW, "
+              f"{scale * block_watts * 1000:.4f} mW scaled")
     return 0
 
 
@@ -186,10 +232,10 @@ def scaled_sinks(deck, powers, supply, skip=()):
     return sinks
 
 
-def read_placements(folder):
+def read_placements(path):
     placements = []
     try:
-        with open(os.path.join(folder, "ir_exact_partitions.txt")) as listing:
+        with open(path) as listing:
             for line in listing:
                 if line.strip():
                     name, orient, *box = line.strip().split(",")
@@ -400,7 +446,7 @@ def components(count, network, fed):
     return [root(node) in fed_roots for node in range(count + 1)]
 
 
-def solve_rail(folder, rail, supply, solver, work, placements, top, partition, top_powers, partition_powers):
+def solve_rail(folder, stem, rail, supply, solver, work, placements, top, partition, top_powers, partition_powers):
     nominal = supply if rail == "VDD" else 0.0
     lines = []
 
@@ -462,10 +508,10 @@ def solve_rail(folder, rail, supply, solver, work, placements, top, partition, t
 
     # each deck alone against the router's own solution
     lines.append(check_alone(solver, os.path.join(work, f"alone_partition_{rail}"), partition,
-                             os.path.join(folder, f"ir_exact_partition_{rail}.voltage.csv"), nominal,
+                             os.path.join(folder, f"{stem}_partition_{rail}.voltage.csv"), nominal,
                              f"{rail} partition alone"))
     lines.append(check_alone(solver, os.path.join(work, f"alone_top_{rail}"), top,
-                             os.path.join(folder, f"ir_exact_top_{rail}.voltage.csv"), nominal,
+                             os.path.join(folder, f"{stem}_top_{rail}.voltage.csv"), nominal,
                              f"{rail} top alone"))
 
     def body(out):
@@ -495,7 +541,7 @@ def solve_rail(folder, rail, supply, solver, work, placements, top, partition, t
 
     # worst sink of each placement and of the top's own cells
     worst = {}
-    with open(os.path.join(folder, f"ir_exact_{rail}.voltage.csv"), "w") as out:
+    with open(os.path.join(folder, f"{stem}_{rail}.voltage.csv"), "w") as out:
         out.write("Instance,X location,Y location,Voltage\n")
         for node, amps, owner, instance, (x, y) in sinks:
             drop = abs(voltage[node] - nominal)
@@ -512,17 +558,19 @@ def solve_rail(folder, rail, supply, solver, work, placements, top, partition, t
     return lines, rows
 
 
-def solve_rails(folder, supply, limit_pct, scale, jobs, table, solver):
-    work = os.path.join(folder, "ir_exact")
-    placements = read_placements(folder)
+def solve_rails(basis, folder, stem, supply, limit_pct, scale, jobs, table, solver):
+    if basis not in BASES:
+        fail(f"basis {basis}, not one of {' '.join(BASES)}")
+    work = os.path.join(folder, stem)
+    placements = read_placements(os.path.join(folder, f"{stem}_partitions.txt"))
     top_powers = read_powers(os.path.join(work, "top.power"))
     partition_powers = read_powers(os.path.join(work, "partition.power"))
-    decks = {rail: (Deck(os.path.join(folder, f"ir_exact_top_{rail}.sp")),
-                    Deck(os.path.join(folder, f"ir_exact_partition_{rail}.sp"))) for rail in RAILS}
+    decks = {rail: (Deck(os.path.join(folder, f"{stem}_top_{rail}.sp")),
+                    Deck(os.path.join(folder, f"{stem}_partition_{rail}.sp"))) for rail in RAILS}
 
     def one(rail):
         try:
-            return solve_rail(folder, rail, supply, solver, work, placements, *decks.pop(rail),
+            return solve_rail(folder, stem, rail, supply, solver, work, placements, *decks.pop(rail),
                               top_powers, partition_powers)
         except SystemExit:
             stop.set()
@@ -530,7 +578,7 @@ def solve_rails(folder, supply, limit_pct, scale, jobs, table, solver):
 
     with concurrent.futures.ThreadPoolExecutor(min(jobs, len(RAILS))) as pool:
         results = list(pool.map(one, RAILS))
-    report = []
+    report = [f"load: {basis}, {BASES[basis]}, times {scale}", ""]
     verdicts = []
     for rail, (lines, rows) in zip(RAILS, results):
         print("\n".join(lines))
@@ -553,11 +601,11 @@ def solve_rails(folder, supply, limit_pct, scale, jobs, table, solver):
 
 
 def main():
-    if len(sys.argv) in (7, 9) and sys.argv[1] == "powers":
-        return powers(*sys.argv[2:5], float(sys.argv[5]), *sys.argv[6:])
-    if len(sys.argv) > 8 and sys.argv[1] == "solve":
-        return solve_rails(sys.argv[2], float(sys.argv[3]), float(sys.argv[4]), float(sys.argv[5]), int(sys.argv[6]),
-                           sys.argv[7], sys.argv[8:])
+    if len(sys.argv) in (8, 12) and sys.argv[1] == "powers":
+        return powers(*sys.argv[2:6], float(sys.argv[6]), *sys.argv[7:])
+    if len(sys.argv) > 10 and sys.argv[1] == "solve":
+        return solve_rails(*sys.argv[2:5], float(sys.argv[5]), float(sys.argv[6]), float(sys.argv[7]), int(sys.argv[8]),
+                           sys.argv[9], sys.argv[10:])
     sys.exit(__doc__)
 
 

@@ -22,7 +22,8 @@ set block_db [ord::get_db_block]
 set_instance_powers $block_db $::env(POWER_LIST)
 
 # placements in database units
-set listing [open $::env(IR_DIR)/ir_exact_partitions.txt w]
+set stem $::env(IR_DIR)/$::env(IR_NAME)
+set listing [open ${stem}_partitions.txt w]
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] eq "cabac_partition"} {
         set box [$inst getBBox]
@@ -40,7 +41,7 @@ set die_height [expr {[$die yMax] / double([$block_db getDbUnitsPerMicron])}]
 set supply $::env(IR_SUPPLY_V)
 foreach rail {VDD VSS} {
     set volts [expr {$rail eq "VDD" ? $supply : 0.0}]
-    set sources [open $::env(IR_DIR)/ir_exact_top_$rail.src w]
+    set sources [open ${stem}_top_$rail.src w]
     foreach site [bump_sites $die_width $die_height] {
         lassign $site x y site_rail pll
         if {$site_rail ne $rail || $pll} continue
@@ -52,8 +53,7 @@ foreach rail {VDD VSS} {
     }
     close $sources
     set_pdnsim_net_voltage -net $rail -voltage $volts -corner slow
-    analyze_power_grid -net $rail -corner slow -vsrc $::env(IR_DIR)/ir_exact_top_$rail.src \
-        -voltage_file $::env(IR_DIR)/ir_exact_top_$rail.voltage.csv
-    write_pg_spice -net $rail -corner slow -vsrc $::env(IR_DIR)/ir_exact_top_$rail.src \
-        $::env(IR_DIR)/ir_exact_top_$rail.sp
+    analyze_power_grid -net $rail -corner slow -vsrc ${stem}_top_$rail.src \
+        -voltage_file ${stem}_top_$rail.voltage.csv
+    write_pg_spice -net $rail -corner slow -vsrc ${stem}_top_$rail.src ${stem}_top_$rail.sp
 }
