@@ -93,3 +93,44 @@ The sign-off command's slack, clocks and electrical checks on the same build
 All three checks passed at both levels. These figures come from a build that
 was not the clean run of record; that run gives the figures that the README
 quotes.
+
+Clock skew across the ECO stage
+-------------------------------
+
+The table above compares the ECO stage's output with ``signoff-cluster-3``,
+a run of an older build, so it does not show what the stage itself does to
+the tree. Both sides of the stage were therefore judged on one build: the
+release 1.0 flow rebuilt on 2026-12-21 (commit a36161c). The routed cluster
+before the stage (``5_route.odb``, written as DEF) and after it
+(``6_final.def``) each went through the sign-off command's clocks check
+alone (``--only clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the stage
+     - After the stage
+   * - Clock latency, SS
+     - 565.87 ps
+     - 565.83 ps
+   * - Clock skew
+     - 32.74 ps
+     - 32.74 ps
+   * - Port skew, SS
+     - 23.83 ps
+     - 23.78 ps
+
+Each of the 242 clock nets of the two databases was compared with a short
+script: every net has the same sinks, with the same cells in the same
+places, and the same routed length. The stage resized 60 cells, added 121
+and moved one, and none of them sits on a clock net. It rerouted 335 nets,
+and no clock net among them, because no clock pin changed. The skew of
+32.7 ps is therefore already in the routed database before the stage. The
+rise from 25.5 ps came with the change from the build of ``signoff-cluster-3``
+to that of ``signoff-clean-1``: the partition's own ECO stage changed its
+timing views (it resized one flop on a clock leaf and rerouted two leaf
+nets), and the cluster's tree was built again on those views. That older
+build no longer exists, so the sinks that moved between the two trees were
+not traced. The skew passes the clocks check, and the port skew that the
+check bounds is 23.8 ps of 50.3 ps.
