@@ -52,21 +52,27 @@ GDS must hold eight placements of the partition with its layout.
      - clock latency of each level, with and without derates
    * - ``cabac_cluster/ir/``
      - static drop per placement and a map per rail (VDD, VSS) at 1.25 times
-       peak power, from the exact IR analysis
+       the specification's peak load, from the exact IR analysis, and beside
+       them the same at the conservative load (``ir_exact_conservative*``;
+       see Estimates)
 
 The kit's extraction rules hold one corner, so each level has one SPEF, and
 it serves SS, TT and FF alike.
 
-The committed constraints take their clock reference from the sign-off
-command's SDC helper, which is not part of the hand-off. The resolved files
-need no helper. In them each port delay counts from a register clock pin
-that the helper chose as reference at that corner.
+The mode files in ``constraints/``, which the hand-off copies to
+``LEVEL/sdc/``, take their clock reference from the procedure
+``at_mean_arrival``, which they source from the sign-off command's
+installation (``/opt/signoff/sdc.tcl``). They can therefore be read only
+where that command is installed. The resolved files in
+``LEVEL/sdc/resolved/`` need no such procedure: in them each port delay
+counts from a register clock pin that the procedure chose as reference at
+that corner.
 
 The memories (``fakeram7_64x28``, ``fakeram7_256x32`` and
 ``fakeregfile_128x64``) are the kit's abstract memories. They are empty cells
 in both GDS files, so the chip's memory layouts must be merged in by cell
-name. Their Liberty views are typical only, and their power is that which
-the specification assumes (see Estimates).
+name. Their Liberty views are typical only, and their power is an estimate
+(see Estimates).
 
 The cluster has no timing model of its own. Its common constraints give the
 clock ports a driving cell, which a timing model would count into every arc,
@@ -360,19 +366,27 @@ partition.
    * - peak power of the cluster, workload at TT
      - 331.3 mW, of which 326.9 mW in the eight partitions
      - ``signoff-clean-1``, estimate
-   * - peak power of a partition, workload at TT
-     - 40.9 mW, of which 28.7 mW in its memories
+   * - peak power of a partition, workload at TT, as the sign-off command
+       counts it
+     - 40.9 mW: cells 12.1 mW, memories 28.7 mW (16.7 mW from their Liberty
+       models and 12.0 mW that the specification assumes, added together)
      - ``signoff-clean-1``, estimate
-   * - power analysed for IR
-     - 1.25 times the peak: 8 x 51.1 mW in the partitions and 5.4 mW in the
-       top's cells, each instance at its workload power
-     - ``signoff-clean-1`` (``make ir-exact``), estimate
+   * - peak power of a partition at the specification's load
+     - 24.1 mW: cells 12.1 mW, memories at the assumed 12.0 mW alone
+     - ``ir-exact-2``, estimate
+   * - power analysed for IR, specification's load
+     - 1.25 times the peak: 8 x 30.2 mW in the partitions and 5.4 mW in the
+       top's cells, 246.9 mW in all
+     - ``ir-exact-2`` (``make ir-exact``), estimate
    * - drop of the whole cluster at 1.25 times peak, VDD
-     - 2.43% (15.30 mV, P5 at its outgoing snapshot memory) of the 3%
-     - ``signoff-clean-1`` (``make ir-exact``), estimate
+     - 1.13% (7.14 mV, P5) of the 3% at the specification's load; 2.43%
+       (15.30 mV, P5 at its outgoing snapshot memory) at the conservative
+       load
+     - ``ir-exact-2`` (``make ir-exact``), estimate
    * - drop of the whole cluster at 1.25 times peak, VSS
-     - 2.11% (13.29 mV, P7 at its outgoing snapshot memory) of the 3%
-     - ``signoff-clean-1`` (``make ir-exact``), estimate
+     - 1.20% (7.56 mV, P5) at the specification's load; 2.11% (13.29 mV, P7
+       at its outgoing snapshot memory) at the conservative load
+     - ``ir-exact-2`` (``make ir-exact``), estimate
    * - top alone at peak, sign-off
      - 1.57% (11.0 mV) against 2.0%
      - ``signoff-clean-1``
@@ -497,9 +511,15 @@ Three inputs of the figures above are assumptions rather than results:
   every corner. Every timing figure through a memory, at every corner, is an
   estimate: the slacks, the partition's timing views and the latency at
   memory clock pins.
-* The memories' power is the specification's assumed figure at one access
-  every cycle (1.5 mW for each 64x28 memory and 3 mW for each 256x32 memory
-  and register file). It is 28.7 of each partition's 40.9 mW, so the power
-  and every IR figure are estimates.
+* The memories' power is an assumption. The specification takes each
+  memory at 1.5 mW (64x28) or 3 mW (256x32 and the 128x64 register file),
+  accessed every cycle, 12.0 mW a partition. The sign-off command adds that
+  figure to the memory's own Liberty power (16.7 mW a partition in the
+  workload run), so its power and IR figures count the memories twice and
+  lie above the specification's peak: 40.9 mW a partition, where the
+  specification's load is 24.1 mW. Those figures stay as the sign-off
+  figures, because they are conservative. The exact IR run gives both loads
+  (``ir-exact-2``), and the hand-off's maps are the specification's, with the
+  conservative maps beside them.
 * The memories have no layout in the hand-off, so the GDS of either level is
   complete only once the chip's memories are merged in.

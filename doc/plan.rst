@@ -501,6 +501,14 @@ A uniform sink per partition would miss the macros beside the keep-out, where
 P5's substream halves and P6's bin queue sit once the partitions are turned by
 R180. The project's scripts draw the IR maps per rail at 1.25 times peak.
 
+Peak load is the workload run's activity on every cell, with each memory at
+the figure that the specification assumes for it (3 mW for each 256x32 and
+128x64 memory and 1.5 mW for each 64x28, 12.0 mW a partition). The sign-off
+command adds that figure to each memory's own Liberty power, so its power
+and IR figures lie above this peak and are kept as conservative sign-off
+figures. The exact IR run solves both loads (see the integration notes,
+Estimates).
+
 Test
 ----
 
