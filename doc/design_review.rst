@@ -5,7 +5,8 @@ Each row is a fault with a concrete failing case. Rows R1 to R9 were found in
 the plan before design work, and rows S1 to S5 in the interface and
 microarchitecture chapters; P1 records a change of plan figures that those
 chapters made. Rows F1 to F7 were found in the layouts and checks of the
-second milestone. The fixes are in the plan, the interface chapter, the flow
+second milestone, and F8 to F11 in release 1.0. Rows E1 to E7 are the review
+of the release 1.1 change. The fixes are in the plan, the interface chapter, the flow
 and the checks, and the last column names the test or run that covers each
 row.
 
@@ -193,16 +194,17 @@ row.
        command's draw and are judged equivalent, or timing-only, by
        reasoning alone.
      - medium
-     - Not closed. The bench now checks two rules of its stimulus on which
-       two of the equivalence arguments rest: split_cu_flag only on the grid
-       of a CU above 8x8, and the snapshot credit rule at the ports. No
-       survivor has been proved equivalent or killed yet, so all seven stay
-       in ``signoff/pending`` with their reasons. The interface chapter
-       (Link protocol) now states that cycle timing inside the throughput and
-       snapshot bounds is not part of the interface, so the survivor in
-       ``binarizer_packer`` (``pending_closed``), which changes only how
-       bypass bins are grouped into cycles, needs no test of its timing.
-     - sign-off mutants check (``signoff-clean-1``: 96.7% and 90.0% caught)
+     - Six are proved equal by ``tests/mutants/prove.sh``: three cluster
+       survivors by the equivalence checker, ``binarizer_decode``
+       ``new_rows[3]`` under the split-grid rule and ``snapshot_unit``
+       ``in_enable`` behind a sender that keeps the credit rule by a
+       sequential miter, and the partition's shadow clock gate by the miter
+       in two steps with ``scan_en`` at 0. Each control patch comes out as
+       different. ``binarizer_packer`` ``pending_closed`` stays in
+       ``signoff/pending``: it changes only cycle timing, which the interface
+       chapter (Link protocol) leaves free.
+     - ``tests/mutants/prove.sh`` (``mutant-proofs-1``); sign-off mutants
+       check
    * - F6
      - CI took 31 to 41 minutes against the 20 aimed at, because it routed
        the partition, wrote its views and placed the cluster.
@@ -223,6 +225,132 @@ row.
        those of a coder without the forward.
      - ``make latency`` on RTL and final netlists (worst move 42 cycles,
        every same-context bin one cycle)
+
+   * - F8
+     - The partition's report gives 28.7 mW of memory power, and the notes
+       called it the specification's figure. It is 16.7 mW of Liberty power
+       plus the 12.0 mW that the specification assumes, because the sign-off
+       command adds the two; the exact IR run did the same.
+     - medium
+     - The notes and the plan give the composition. The command's figures
+       stay as conservative sign-off figures. ``make ir-exact`` solves the
+       specification's load (memories at the assumed figures alone) as the
+       main result and the conservative load beside it, each held to 3%.
+     - ``make ir-exact`` (``ir-exact-2``: 1.13% and 1.20% at the
+       specification's load, 2.43% and 2.11% conservative)
+   * - F9
+     - Each DRC draw of the sign-off command reads 36 of the partition's 121
+       windows and 276 of the cluster's 1,378, favouring those with more
+       wires, so most of the handed-over top GDS had not been read by any
+       run.
+     - medium
+     - Further draws with the command's own ``--seed`` on the released
+       layouts, and the union of the windows read by all draws, counted by
+       ``checks/drc_windows.py``. The windows that no draw read are named as
+       a share of the die.
+     - ``drc-draws-1``
+   * - F10
+     - The cluster's clock skew rose from 25.5 to 32.7 ps between the runs
+       before and after the ECO stage was added, and the cause was not
+       traced.
+     - low
+     - Both sides of the stage, judged on one build, read 32.74 ps, and the
+       stage changes no clock net (sinks, cells, places and routed lengths
+       compared on all 242). The rise came with the tree built again on the
+       partition's new views.
+     - ``eco-1`` (Clock skew across the ECO stage)
+   * - F11
+     - The interface said that a CONTROL write starts BIST in every idle
+       partition, and that a write that waited through the core reset starts
+       it. The register bank starts all eight partitions or none, and a start
+       performed in the first cycle after the core reset reaches each
+       partition before it accepts a start, so no partition runs.
+     - medium
+     - The interface now states what the RTL does, including the refused
+       start in the third cycle after the reset. The RTL is not changed in
+       release 1.0.1; a host that waits through the core reset writes CONTROL
+       again.
+     - ``cabac_cluster_tb +test=registers`` (one partition busy: STATUS
+       0x000100DF, none started)
+
+Row tag registers (release 1.1)
+-------------------------------
+
+The change that adds the four row tag registers to the top, as an ECO on the
+released cluster, was reviewed in the same way before its ECO was run. The
+reviewer had the requirements, the plan, the interface chapter and the
+change, and worked cases through them; a timing trial on the released
+database used placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The relay holds a word when ``rst_n`` falls. The reset reaches the
+       relays three cycles later, so the register takes the word, and a read
+       performed in those cycles is acknowledged with it. The change said
+       such words are lost.
+     - medium
+     - The interface says that a read whose handshake overlaps the fall of
+       ``rst_n`` returns the values from before the reset, which may include
+       those words, or tag 0 and seen 0, and that the registers clear with
+       the relays, one cycle before the partitions.
+     - ``cabac_cluster_tb +test=reset_core`` on the patched design
+   * - E2
+     - The rule for a read that races a move named the cycle of the move's
+       first word, which is not visible at the ports, so no test could tell
+       a late update from a correct one.
+     - medium
+     - The outcome is tied to events at the ports: no tag of a move before
+       syntax link p accepts CTU_END of CTU 1 of the send row; that tag or a
+       later one once a block of the next row has left on ``bs_*`` or STATUS
+       has shown the partition idle after that word.
+     - ``cabac_cluster_tb +test=workload`` and ``+test=pictures`` on the
+       patched design
+   * - E3
+     - An 8K picture has 68 rows, so partition 4's tag goes from 60 to 0 at
+       the next picture, and with pictures of 8 rows partition 0's tag never
+       changes. The change said a tag changes only when a later row starts.
+     - medium
+     - The interface says that the tag is the row within the picture and can
+       fall or repeat across pictures.
+     - ``cabac_cluster_tb +test=pictures`` on the patched design
+   * - E4
+     - No bench read 0x08 to 0x0B, so a tag taken from the wrong relay or a
+       seen bit tied to 1 would pass.
+     - medium
+     - The patched bench reads the registers in every cluster run, against
+       what the stimulus sent.
+     - patched ``cabac_cluster_tb``, all runs; ECO sign-off mutants
+   * - E5
+     - The scan-shift check read the placed netlist with the release's chain
+       lengths, so it would pass without the 104 new flops.
+     - medium
+     - The ECO's own checks run scan shift, four-state reset and BIST on the
+       ECO's final netlist, with the chain lengths that the ECO script
+       reports.
+     - ``make own-checks-eco``
+   * - E6
+     - The change counted some 250 gates; the spine wires of up to 492 um
+       need repeaters, about 430 cells in all.
+     - low
+     - The ECO added 608 cells: 302 of logic and 306 repeaters and sized
+       cells from the repair.
+     - ``eco-row-tags-1``
+   * - E7
+     - ID still reads 0x43414243, and on release 1.0 the new addresses read 0
+       like tag 0 and seen 0, so firmware cannot tell the releases apart.
+     - low
+     - None in this change: the asked change is the four registers, and ID is
+       part of the released interface. The release is named by the
+       hand-off's manifest.
+     - none
 
 Results
 -------

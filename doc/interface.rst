@@ -688,6 +688,23 @@ register lives in the ``clk`` domain, so every access crosses into it.
      - BLOCKS
      - read
      - count of blocks sent on ``bs_*`` since ``rst_n``, wrapping at 2^32
+   * - 0x08
+     - ROW_TAG_01
+     - read
+     - release 1.1: partition 0's row tag in [11:0] and its seen bit in
+       [15], partition 1's row tag in [27:16] and its seen bit in [31]
+   * - 0x09
+     - ROW_TAG_23
+     - read
+     - release 1.1: partitions 2 and 3, as in ROW_TAG_01
+   * - 0x0A
+     - ROW_TAG_45
+     - read
+     - release 1.1: partitions 4 and 5
+   * - 0x0B
+     - ROW_TAG_67
+     - read
+     - release 1.1: partitions 6 and 7
 
 Other addresses read 0 and ignore writes. An access is performed once. Two
 accesses never overlap, because the handshake admits one at a time, so the
@@ -705,6 +722,56 @@ partition that has become busy since its idle bit was sampled, for example by
 a beat taken in the cycles around the request, ignores the start. Its
 ``bist_done`` stays 0 while the other partitions run the test, and bit 16
 stays 0.
+
+Row tag registers
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds four read-only registers that show how far the wavefront
+has got. The relay of partition p (between partition p and partition
+(p+1) mod 8) takes every snapshot word that partition p sends. For each
+partition the top keeps the row tag of the last word that its relay took
+since ``rst_n`` (the word's ``snap_out_row``), and a seen bit that is 1 once
+the relay has taken any word. Before the first word the field reads tag 0
+and seen 0. Bits [14:12] and [30:28] read 0, and writes are ignored.
+
+The row tag is the row number within the picture, so it is not a count: it
+falls to a small number when a new picture starts (an 8K picture has 68
+rows, and row 68 of the stream is row 0 of the next picture on the same
+partition), and it repeats when every picture sends the same rows. All 38
+words of a move carry the same tag, so a field changes only when a move
+starts.
+
+The register takes the word two ``clk`` cycles after the word leaves the
+partition's snapshot port (one cycle in the relay and one in the register).
+Neither that cycle nor the cycle of an access is visible at the cluster's
+ports, so the outcome of a read is fixed by events that are visible:
+
+* A read acknowledged before syntax link p has accepted the CTU_END word of
+  CTU 1 of a send row r does not return the tag of that move (where it
+  differs from the tag before it).
+* A read requested after a block of row r + 1 has left on ``bs_*`` returns
+  the tag of row r or of a later send row of partition p, because the sync
+  row r + 1 codes nothing before it has loaded that snapshot. The same holds
+  for a read requested after STATUS has shown partition p idle following
+  that CTU_END word.
+* Between these events a read returns the value from before or after the
+  move's first word, and nothing else.
+
+Inside the core the outcome is exact: a read performed in the same ``clk``
+cycle as an update returns the value from before the update. A read never
+returns a torn value. Each partition's tag and seen bit are written in one
+cycle, and the read takes all 32 bits in one cycle, so the two fields of a
+word come from the same cycle and no field mixes two words. The two fields
+of a word follow the rules above each for its own partition.
+
+``rst_n`` clears all four registers (tag 0, seen 0) in the same cycle as it
+clears the relays, one cycle before the partitions. The reset reaches the
+core three ``clk`` cycles after the pin falls, and the relays go on taking
+words in those cycles. A read whose handshake overlaps the fall of ``rst_n``
+therefore returns either the values from before the reset, which may include
+words taken after the pin fell, or tag 0 and seen 0. ``reg_rst_n`` does not
+change the registers. An access in the first cycle after either reset reads
+the current values.
 
 Resets
 ------
