@@ -36,7 +36,7 @@ PARTITION_SDC = constraints/cabac_partition.func.sdc constraints/cabac_partition
 CLUSTER_SDC = constraints/cabac_cluster.func.sdc constraints/cabac_cluster_common.sdc
 
 # partition: synthesis
-$(PARTITION)/synth.inputs: STAMP_SETTINGS = LANES=$(LANES)
+$(PARTITION)/synth.inputs: private STAMP_SETTINGS = LANES=$(LANES)
 $(PARTITION)/synth.inputs: $(PARTITION_FILES) rtl/cabac_partition.f constraints/cabac_partition.func.sdc \
 		constraints/cabac_partition_common.sdc tools/synth.tcl FORCE
 	$(stamp)
@@ -86,7 +86,7 @@ $(PARTITION)/pnr/5_route.odb: $(PARTITION)/route.inputs
 
 # partition: repair on the extracted wires of the routed database, touched nets rerouted
 ECO_MARGINS = ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=5
-$(PARTITION)/eco.inputs: STAMP_SETTINGS = $(ECO_MARGINS)
+$(PARTITION)/eco.inputs: private STAMP_SETTINGS = $(ECO_MARGINS)
 $(PARTITION)/eco.inputs: $(PARTITION)/pnr/5_route.odb flow/eco.tcl FORCE
 	$(stamp)
 
@@ -175,7 +175,7 @@ $(CLUSTER)/pnr/5_route.odb: $(CLUSTER)/route.inputs
 	$(CLUSTER_LAYOUT) $(LAYOUT_RUN) flow/route.tcl > $(dir $@)5_route.log 2>&1 || (tail -20 $(dir $@)5_route.log; exit 1)
 	@cat $(dir $@)5_route_wns.rpt
 
-$(CLUSTER)/eco.inputs: STAMP_SETTINGS = $(ECO_MARGINS)
+$(CLUSTER)/eco.inputs: private STAMP_SETTINGS = $(ECO_MARGINS)
 $(CLUSTER)/eco.inputs: $(CLUSTER)/pnr/5_route.odb flow/eco.tcl FORCE
 	$(stamp)
 
@@ -254,13 +254,14 @@ equiv: $(PARTITION)/pnr/3_place.odb
 		$(PARTITION)/pnr/3_place.v $(BUILD)/equiv/cabac_partition LANES=$(LANES)
 
 # setup and hold across the hierarchy, flat, one corner a session
-FLAT := $(BUILD)/checks/flat
-flat-timing: $(CLUSTER)/pnr/6_final.odb $(PARTITION)/pnr/6_final.odb checks/flat_timing.tcl
+FLAT ?= $(BUILD)/checks/flat
+FLAT_CLUSTER ?= $(CLUSTER)
+flat-timing: $(FLAT_CLUSTER)/pnr/6_final.odb $(PARTITION)/pnr/6_final.odb checks/flat_timing.tcl
 	@mkdir -p $(FLAT)
 	set -e; for corner in slow fast; do \
 		CORNER=$$corner OUT_DIR=$(abspath $(FLAT)) SDC=$(abspath constraints/cabac_cluster.func.sdc) \
 		PARTITION_NETLIST=$(abspath $(PARTITION)/pnr/6_final.v) PARTITION_SPEF=$(abspath $(PARTITION)/pnr/6_final.spef) \
-		CLUSTER_NETLIST=$(abspath $(CLUSTER)/pnr/6_final.v) CLUSTER_SPEF=$(abspath $(CLUSTER)/pnr/6_final.spef) \
+		CLUSTER_NETLIST=$(abspath $(FLAT_CLUSTER)/pnr/6_final.v) CLUSTER_SPEF=$(abspath $(FLAT_CLUSTER)/pnr/6_final.spef) \
 		sta -no_splash -exit checks/flat_timing.tcl > $(FLAT)/flat_$$corner.log 2>&1 \
 		|| (tail -5 $(FLAT)/flat_$$corner.log; exit 1); \
 		grep "^flat" $(FLAT)/flat_$$corner.log; done
@@ -308,3 +309,5 @@ own-checks: gds views cluster-gds
 	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS)
 	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-exact equiv
 signoff: signoff-partition signoff-cluster own-checks
+
+-include mk/eco.mk
