@@ -20,7 +20,7 @@ VIEWS := $(PARTITION)/views
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
 	pictures floorplan-check floorplan-check-partition floorplan-check-cluster flat-timing equiv early \
 	bench bench-partition bench-cluster ci signoff signoff-partition signoff-cluster own-checks eco cluster-eco \
-	bump-sources clean FORCE
+	bump-sources mutant-proofs clean FORCE
 all: place cluster-place
 
 # content stamps: a stage is redone when the content of its inputs changes
@@ -303,11 +303,17 @@ FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(
 	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
 signoff-partition: gds views
 	signoff run signoff/cabac_partition.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_partition
-signoff-cluster: gds views cluster-gds
+signoff-cluster: gds views cluster-gds | signoff-partition
 	signoff run signoff/cabac_cluster.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_cluster
-own-checks: gds views cluster-gds
+own-checks: gds views cluster-gds | signoff-partition signoff-cluster
 	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS)
 	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-exact equiv
-signoff: signoff-partition signoff-cluster own-checks
+
+# the proofs of the mutant survivors
+PROOF_THREADS ?= 3
+mutant-proofs:
+	BUILD=$(BUILD) EQUIV_THREADS=$(PROOF_THREADS) tests/mutants/prove.sh
+
+signoff: signoff-partition signoff-cluster own-checks mutant-proofs
 
 -include mk/eco.mk

@@ -22,7 +22,7 @@ ir_basis_ir_exact_conservative := conservative
 
 .PHONY: ir-exact
 
-$(ir_exact_stems:%=$(IR_EXACT)/%/ir_exact.inputs): STAMP_SETTINGS = IR_SCALE=$(IR_SCALE) IR_SUPPLY_V=$(IR_SUPPLY_V)
+$(ir_exact_stems:%=$(IR_EXACT)/%/ir_exact.inputs): private STAMP_SETTINGS = IR_SCALE=$(IR_SCALE) IR_SUPPLY_V=$(IR_SUPPLY_V)
 $(ir_exact_stems:%=$(IR_EXACT)/%/ir_exact.inputs): $(IR_EXACT)/%/ir_exact.inputs: \
 		$(partition_run)/power/instances.tsv $(partition_run)/report.json \
 		$(cluster_run)/power/instances.tsv $(cluster_run)/report.json \
