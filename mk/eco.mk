@@ -15,7 +15,8 @@ $(ECO)/src/patched: $(ECO)/source.inputs
 	cp -r $(ECO_SOURCES) $(ECO)/src/
 	patch -s -p1 -d $(ECO)/src < $(ECO_PATCH)
 	sed 's|^|$(abspath $(ECO)/src)/|' $(ECO)/src/rtl/cabac_cluster.f > $(ECO)/src/cabac_cluster.f
-	@touch $@
+	@# the marker carries the sources' stamp, so the stages after it see their content
+	@cp $< $@
 
 # the patched cluster, synthesized as the release's was, for the equivalence check
 $(ECO)/synth.inputs: $(ECO)/src/patched constraints/cabac_cluster.func.sdc constraints/cabac_cluster_common.sdc \
