@@ -90,13 +90,17 @@ own-checks-eco: gds views eco-gds eco-source | signoff-partition signoff-cluster
 # the release's levels first, then the ECO's cluster beside the released one
 signoff: signoff-cluster-eco own-checks-eco
 
+# the hand-off views of the ECO's cluster, beside the release's partition views
+handoff-eco:
+	$(MAKE) handoff handoff_cluster=$(ECO) HANDOFF=$(BUILD)/handoff_eco
+
 # CI: the patched design's function checks
 bench-cluster-eco: eco-design
 	signoff run signoff/cabac_cluster_eco.toml --only lock,design,bench --out $(BUILD)/signoff/function_cluster_eco
 ci: bench-cluster-eco
 
 eco-clean:
-	rm -rf $(ECO) $(BUILD)/checks_eco $(BUILD)/latency_eco $(BUILD)/signoff/cabac_cluster_eco
+	rm -rf $(ECO) $(BUILD)/checks_eco $(BUILD)/latency_eco $(BUILD)/signoff/cabac_cluster_eco $(BUILD)/handoff_eco
 clean: eco-clean
 
-.PHONY: signoff-cluster-eco own-checks-eco bench-cluster-eco eco-clean eco-design
+.PHONY: signoff-cluster-eco own-checks-eco bench-cluster-eco handoff-eco eco-clean eco-design

@@ -7,6 +7,8 @@ HANDOFF_CORNERS := slow typical fast
 handoff_partition := $(BUILD)/cabac_partition
 handoff_cluster := $(BUILD)/cabac_cluster
 handoff_views := $(handoff_partition)/views
+handoff_level_cabac_partition = $(handoff_partition)
+handoff_level_cabac_cluster = $(handoff_cluster)
 
 # the final database of each level, and the log of the stage that wrote it with its netlist and SPEF
 HANDOFF_STAGE ?= 6_final
@@ -70,8 +72,9 @@ handoff_files = \
 	$(foreach corner,$(HANDOFF_CORNERS),--file cabac_partition/cabac_partition_$(corner).lib \
 		$(handoff_views)/cabac_partition_$(corner).lib $(handoff_views)/views_$(corner).log) \
 	$(foreach level,cabac_partition cabac_cluster, \
-		--file $(level)/$(level).v $(BUILD)/$(level)/pnr/6_final.v $(BUILD)/$(level)/pnr/$(HANDOFF_STAGE_LOG) \
-		--file $(level)/$(level).spef $(BUILD)/$(level)/pnr/6_final.spef $(BUILD)/$(level)/pnr/$(HANDOFF_STAGE_LOG) \
+		--file $(level)/$(level).v $(handoff_level_$(level))/pnr/6_final.v $(handoff_level_$(level))/pnr/$(HANDOFF_STAGE_LOG) \
+		--file $(level)/$(level).spef $(handoff_level_$(level))/pnr/6_final.spef \
+			$(handoff_level_$(level))/pnr/$(HANDOFF_STAGE_LOG) \
 		$(foreach sdc,$(wildcard constraints/$(level).*.sdc constraints/$(level)_*.sdc),\
 			--file $(level)/sdc/$(notdir $(sdc)) $(sdc) committed)) \
 	$(foreach session,$(HANDOFF_SESSIONS), \
@@ -86,7 +89,8 @@ handoff_files = \
 # the views of the final build in one folder with their manifest; outside CI
 handoff: $(handoff_cluster)/pnr/6_final.gds $(handoff_partition)/pnr/6_final.gds \
 		$(handoff_views)/cabac_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(handoff_views)/cabac_partition_$(corner).lib) \
-		$(foreach level,cabac_partition cabac_cluster,$(BUILD)/$(level)/pnr/6_final.v $(BUILD)/$(level)/pnr/6_final.spef) \
+		$(foreach level,cabac_partition cabac_cluster,$(handoff_level_$(level))/pnr/6_final.v \
+			$(handoff_level_$(level))/pnr/6_final.spef) \
 		$(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_RUNS)/$(session).rpt) $(HANDOFF_RUNS)/cabac_cluster.lef \
 		$(IR_EXACT_TABLE) $(IR_EXACT_MAPS) $(IR_CONSERVATIVE_TABLE) $(IR_CONSERVATIVE_MAPS) flow/handoff.py
 	python3 flow/handoff.py --out $(HANDOFF) --merged $(handoff_cluster)/pnr/6_final.gds cabac_cluster cabac_partition 8 \
