@@ -295,17 +295,17 @@ bench: bench-partition bench-cluster
 # layout stay in make signoff
 ci: bench-cluster bench-partition place equiv floorplan-check-partition early xcheck-partition xcheck-cluster
 
-# every level from synthesis to GDS through the ECO stage, then the sign-off command on each
-# level with its figures recorded, and the project's own checks on the final netlists and
-# layouts; outside CI, and make -k runs every part even when one fails
+# every level from synthesis to GDS through the ECO stage, and the release 1.1 ECO on the
+# routed cluster, then the sign-off command on each level with its figures recorded, and the
+# project's own checks on the final netlists and layouts; outside CI
 SIGNOFF_FLAGS ?= --record
 FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v \
 	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
 signoff-partition: gds views
 	signoff run signoff/cabac_partition.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_partition
-signoff-cluster: gds views cluster-gds | signoff-partition
+signoff-cluster: gds views cluster-gds
 	signoff run signoff/cabac_cluster.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_cluster
-own-checks: gds views cluster-gds | signoff-partition signoff-cluster
+own-checks: gds views cluster-gds
 	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS)
 	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-exact equiv
 
@@ -314,6 +314,16 @@ PROOF_THREADS ?= 3
 mutant-proofs:
 	BUILD=$(BUILD) EQUIV_THREADS=$(PROOF_THREADS) tests/mutants/prove.sh
 
-signoff: signoff-partition signoff-cluster own-checks mutant-proofs
+# in phases: a cluster's levels check reads the partition's report, and the exact IR runs
+# read the power tables of the sign-off runs; the runs of a phase go side by side, and
+# every phase runs even when an earlier one failed
+SIGNOFF_JOBS ?= 2
+signoff:
+	$(MAKE) gds views cluster-gds eco-gds eco-synth eco-design
+	status=0; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-partition mutant-proofs || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-cluster signoff-cluster-eco || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) own-checks own-checks-eco || status=1; \
+	exit $$status
 
 -include mk/eco.mk

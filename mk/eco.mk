@@ -38,7 +38,7 @@ ECO_LAYOUT = $(CLUSTER_LAYOUT) OUT_DIR=$(abspath $(ECO)/pnr) FLOW_DIR=$(abspath 
 	ECO_START=$(abspath $(CLUSTER)/pnr/6_final.odb) \
 	CHAIN_LENGTHS="$$(sed -n 's/^scan: chain [0-9]* holds \([0-9]*\) flops/\1/p' $(CLUSTER)/pnr/3_place.log)"
 
-$(ECO)/route.inputs: $(CLUSTER)/pnr/6_final.odb $(CLUSTER)/pnr/3_place.log eco/row_tags.tcl flow/setup.tcl $(CLUSTER_SDC) FORCE
+$(ECO)/route.inputs: $(CLUSTER)/pnr/6_final.odb $(CLUSTER)/pnr/3_place.odb eco/row_tags.tcl flow/setup.tcl $(CLUSTER_SDC) FORCE
 	$(stamp)
 
 $(ECO)/pnr/6_final.odb: $(ECO)/route.inputs
@@ -73,11 +73,11 @@ ECO_NETLISTS = CLUSTER_NETLIST=$(ECO)/pnr/6_final.v CLUSTER_PARTITION_NETLIST=$(
 	LATENCY_CLUSTER_NETLIST=$(ECO)/pnr/6_final.v CHECKS=$(BUILD)/checks_eco LATENCY=$(BUILD)/latency_eco
 ECO_CHAIN_LENGTHS = $(call chain_lengths,$(ECO)/pnr/6_eco.log)
 
-signoff-cluster-eco: gds views eco-gds eco-synth eco-design | signoff-partition
+signoff-cluster-eco: gds views eco-gds eco-synth eco-design
 	signoff run signoff/cabac_cluster_eco.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/cabac_cluster_eco
 
-own-checks-eco: gds views eco-gds eco-source | signoff-partition signoff-cluster-eco
+own-checks-eco: gds views eco-gds eco-source
 	$(MAKE) scan-check-cluster bist-check-cluster latency-netlist $(ECO_NETLISTS) \
 		CLUSTER_CHAIN_LENGTHS="$(ECO_CHAIN_LENGTHS)"
 	$(MAKE) xcheck-cluster CHECKS=$(BUILD)/checks_eco CHECK_CLUSTER_RTL="$$(cat $(ECO)/src/cabac_cluster.f)"
@@ -87,8 +87,6 @@ own-checks-eco: gds views eco-gds eco-source | signoff-partition signoff-cluster
 	@grep "floorplan:" $(ECO)/pnr/floorplan_check.log
 	$(MAKE) ir-exact IR_EXACT=$(ECO)/pnr cluster_run=$(BUILD)/signoff/cabac_cluster_eco IR_EXACT_RAILS=1
 
-# the release's levels first, then the ECO's cluster beside the released one
-signoff: signoff-cluster-eco own-checks-eco
 
 # the hand-off views of the ECO's cluster, beside the release's partition views
 handoff-eco:
