@@ -23,12 +23,12 @@ VIEWS := $(PARTITION)/views
 	bump-sources mutant-proofs clean FORCE
 all: place cluster-place
 
-# content stamps: a stage is redone when the content of its inputs changes
+# content stamps: a stage is redone when the content of its inputs changes; each call
+# writes a file of its own, so that two makes on one build folder do not race
 define stamp
 	@mkdir -p $(dir $@)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@echo "$(STAMP_SETTINGS)" | sha256sum >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; cat $(filter-out FORCE,$^) | sha256sum > $$new; echo "$(STAMP_SETTINGS)" | sha256sum >> $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 LAYOUT_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan.tcl
