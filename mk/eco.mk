@@ -77,14 +77,25 @@ signoff-cluster-eco: gds views eco-gds eco-synth eco-design
 	signoff run signoff/cabac_cluster_eco.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/cabac_cluster_eco
 
-own-checks-eco: gds views eco-gds eco-source
+own-checks-eco: eco-scan-bist eco-xcheck eco-flat eco-floorplan eco-ir
+
+eco-scan-bist: gds views eco-gds
 	$(MAKE) scan-check-cluster bist-check-cluster latency-netlist $(ECO_NETLISTS) \
 		CLUSTER_CHAIN_LENGTHS="$(ECO_CHAIN_LENGTHS)"
-	$(MAKE) xcheck-cluster CHECKS=$(BUILD)/checks_eco CHECK_CLUSTER_RTL="$$(cat $(ECO)/src/cabac_cluster.f)"
+
+eco-xcheck: eco-source
+	$(MAKE) xcheck-cluster CHECKS=$(BUILD)/checks_eco CHECK_CLUSTER_RTL="$$(tr '\n' ' ' < $(ECO)/src/cabac_cluster.f)"
+
+eco-flat: gds eco-gds
 	$(MAKE) flat-timing FLAT_CLUSTER=$(ECO) FLAT=$(BUILD)/checks_eco/flat
+
+eco-floorplan: views eco-gds
 	$(call FLOORPLAN_CHECK,$(ECO)/pnr/6_final.def,cabac_cluster) > $(ECO)/pnr/floorplan_check.log 2>&1 \
 		|| (grep -E "^FAIL|Error" $(ECO)/pnr/floorplan_check.log; exit 1)
 	@grep "floorplan:" $(ECO)/pnr/floorplan_check.log
+
+# the exact IR run reads the power table of the ECO's sign-off run
+eco-ir: gds eco-gds
 	$(MAKE) ir-exact IR_EXACT=$(ECO)/pnr cluster_run=$(BUILD)/signoff/cabac_cluster_eco IR_EXACT_RAILS=1
 
 
@@ -101,4 +112,4 @@ eco-clean:
 	rm -rf $(ECO) $(BUILD)/checks_eco $(BUILD)/latency_eco $(BUILD)/signoff/cabac_cluster_eco $(BUILD)/handoff_eco
 clean: eco-clean
 
-.PHONY: signoff-cluster-eco own-checks-eco bench-cluster-eco handoff-eco eco-clean eco-design
+.PHONY: eco-scan-bist eco-xcheck eco-flat eco-floorplan eco-ir signoff-cluster-eco own-checks-eco bench-cluster-eco handoff-eco eco-clean eco-design
