@@ -271,9 +271,12 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_number} {
+    # the wire's path, step by step; END_DECODE ends it
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
             incr above
         }
     }
