@@ -502,6 +502,75 @@ substream buffer. On the final netlists every partition was done within
 reported at that memory alone (``make bist-check-cluster`` on the build of
 ``cluster-route-2``).
 
+Release 1.1: row tag registers
+------------------------------
+
+Release 1.1 is the released cluster with four read-only registers added by
+an ECO (interface chapter, Row tag registers). For each partition they give
+the row of the last snapshot word that the top's relay took from it, and
+whether any was taken since ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Fields
+   * - 0x08
+     - ROW_TAG_01
+     - P0 tag [11:0], seen [15]; P1 tag [27:16], seen [31]
+   * - 0x09
+     - ROW_TAG_23
+     - P2 and P3
+   * - 0x0A
+     - ROW_TAG_45
+     - P4 and P5
+   * - 0x0B
+     - ROW_TAG_67
+     - P6 and P7
+
+The partitions and their views are release 1.0.1's, unchanged. The cluster's
+outline, pins, pin order and placement are those of release 1.0.1: the ECO
+added 608 cells in free sites and moved, removed or resized none
+(``eco-row-tags-1``). It added 104 registers beside the eight relays, their
+next-state gates, an address decode and a read multiplexer beside the
+register bank, and 306 repeaters and sized cells along the spine; 980 nets
+were routed again. The registers joined nine leaves of the clock tree and
+the ends of scan chains 0 to 15, which now hold 3,423 flops each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Run
+   * - setup slack, SS
+     - +38.2 ps
+     - +36.4 ps
+     - ``eco-row-tags-1``
+   * - hold slack, worst corner
+     - +7.5 ps
+     - +6.3 ps
+     - ``eco-row-tags-1``
+   * - worst path through the new logic
+     - none
+     - +80.2 ps, P4's tag to the read data register over four repeaters
+     - ``eco-row-tags-1``
+   * - hold into a tag register
+     - none
+     - +9.15 ps, P2's relay to its tag register
+     - ``eco-row-tags-1``
+   * - clock skew
+     - 32.7 ps
+     - 41.1 ps
+     - ``eco-row-tags-1``
+
+``make handoff-eco`` writes the views of the release 1.1 cluster into
+``build/handoff_eco``: the merged GDS, the cluster's LEF, netlist and SPEF,
+the SDC per mode and resolved, the latency reports and the IR maps, with
+the partition's release 1.0.1 views beside them.
+
 Estimates
 ---------
 
