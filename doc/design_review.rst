@@ -247,7 +247,10 @@ row.
      - Further draws with the command's own ``--seed`` on the released
        layouts, and the union of the windows read by all draws, counted by
        ``checks/drc_windows.py``. The windows that no draw read are named as
-       a share of the die.
+       a share of the die. No draw found a marker beyond the stock rules. The
+       partition's five draws read 90 of 121 windows; the cluster's three
+       read 546 of 1,378, and two further cluster draws were stopped, so
+       this stays open.
      - ``drc-draws-1``
    * - F10
      - The cluster's clock skew rose from 25.5 to 32.7 ps between the runs
