@@ -15,6 +15,22 @@ cabac_cluster,setup_slack_ns,0.03824
 cabac_cluster,synth_cells,5910
 cabac_cluster,timed_endpoints,11198
 cabac_cluster,wire_length_um,441581
+cabac_cluster_eco,bench_busy_end_ns,41203
+cabac_cluster_eco,bench_busy_start_ns,3468
+cabac_cluster_eco,bench_pixels_per_kcycle,3158
+cabac_cluster_eco,cell_area_um2,1879.36
+cabac_cluster_eco,core_area_um2,128543
+cabac_cluster_eco,die_area_um2,135210
+cabac_cluster_eco,excepted_endpoints,444
+cabac_cluster_eco,exceptions,10
+cabac_cluster_eco,hold_slack_ns,0.006303
+cabac_cluster_eco,max_delays_ns,11.005
+cabac_cluster_eco,period_ns,1.005
+cabac_cluster_eco,power_mw,331.417
+cabac_cluster_eco,setup_slack_ns,0.036377
+cabac_cluster_eco,synth_cells,6283
+cabac_cluster_eco,timed_endpoints,11614
+cabac_cluster_eco,wire_length_um,474568
 cabac_partition,bench_busy_end_ns,114990
 cabac_partition,bench_busy_start_ns,11078
 cabac_partition,bench_pixels_per_kcycle,396
