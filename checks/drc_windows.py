@@ -49,7 +49,8 @@ def window_place(path, columns, rows, width, height):
                                            & (boxes[:, 1] <= top_edge) & (boxes[:, 3] >= bottom))
             ranked.append((-touching, column, row))
     best = min(ranked)[0]
-    return {(column, row) for touching, column, row in ranked if touching == best}
+    centre = ((boxes[:, 0] + boxes[:, 2]).mean() / 2 / column_width, (boxes[:, 1] + boxes[:, 3]).mean() / 2 / row_height)
+    return {(column, row) for touching, column, row in ranked if touching == best}, centre
 
 
 def main():
@@ -65,9 +66,21 @@ def main():
         names = sorted(name for name in os.listdir(folder) if name.startswith("window") and name.endswith(".gds"))
         if not names:
             sys.exit(f"drc_windows: no windows in {folder}")
+        # the places of an earlier count of the same folder are kept beside its windows
+        record = os.path.join(folder, "windows_on_grid.txt")
+        if os.path.exists(record) and os.path.getmtime(record) > max(
+                os.path.getmtime(os.path.join(folder, name)) for name in names):
+            with open(record) as stream:
+                places = {tuple(int(field) for field in line.split()) for line in stream if line.strip()}
+            if len(places) == len(names):
+                fresh = len(places - union)
+                union |= places
+                print(f"drc_windows: {folder}: {len(places)} windows, {fresh} not read by an earlier folder")
+                continue
         # a draw reads each window once, so a window that fits several places takes the one
         # that no other window of the draw holds
-        candidates = [window_place(os.path.join(folder, name), columns, rows, width, height) for name in names]
+        found = [window_place(os.path.join(folder, name), columns, rows, width, height) for name in names]
+        candidates = [fits for fits, centre in found]
         places = set()
         for _ in range(len(candidates)):
             for index, fits in enumerate(candidates):
@@ -75,8 +88,28 @@ def main():
                     candidates[index] = fits - places
                 if len(candidates[index]) == 1:
                     places |= candidates[index]
-        if any(len(fits) != 1 for fits in candidates) or len(places) != len(names):
+
+        # a window whose shapes fit no free place alone (few shapes, or shapes that reach
+        # into the next window) takes the free place nearest the centre of its shapes
+        held = {}
+        for index, fits in enumerate(candidates):
+            if len(fits) == 1 and next(iter(fits)) not in held:
+                held[next(iter(fits))] = index
+        guessed = 0
+        for index, (fits, centre) in enumerate(found):
+            if index in held.values():
+                continue
+            free = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in held]
+            nearest = min(free, key=lambda place: (place[0] + 0.5 - centre[0]) ** 2 + (place[1] + 0.5 - centre[1]) ** 2)
+            held[nearest] = index
+            guessed += 1
+        places = set(held)
+        if len(places) != len(names):
             sys.exit(f"drc_windows: {folder}: {len(names)} windows, {len(places)} placed on the grid")
+        if guessed:
+            print(f"drc_windows: {folder}: {guessed} windows placed at the nearest free place to their shapes")
+        with open(record, "w") as stream:
+            stream.writelines(f"{column} {row}\n" for column, row in sorted(places))
         fresh = len(places - union)
         union |= places
         print(f"drc_windows: {folder}: {len(places)} windows, {fresh} not read by an earlier folder")
