@@ -264,3 +264,75 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 128,543 core
+   * - `ir-exact-2 <ir-exact-2.rst>`_
+     - cluster
+     - exact IR, both memory loads
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `model-1 <model-1.rst>`_
+     - top
+     - Murphi model of the snapshot ring
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `mutant-proofs-1 <mutant-proofs-1.rst>`_
+     - both
+     - proofs of the mutant survivors
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `drc-draws-1 <drc-draws-1.rst>`_
+     - both
+     - further DRC draws, release layouts
+     -
+     -
+     -
+     -
+     - 0 beyond stock
+     -
+   * - `eco-row-tags-1 <eco-row-tags-1.rst>`_
+     - cluster
+     - release 1.1 ECO, routed
+     - +36.4
+     - 0
+     - +6.3
+     -
+     - 0 beyond stock
+     - 128,543 core
+   * - `signoff-clean-2 <signoff-clean-2.rst>`_
+     - partition
+     - clean sign-off, 1b8522f
+     - +41.2
+     - 0
+     - +7.2
+     -
+     - 0 beyond stock
+     - 10,851 core
+   * - `signoff-clean-2 <signoff-clean-2.rst>`_
+     - cluster, release 1.0.1
+     - clean sign-off, 1b8522f
+     - +38.2
+     - 0
+     - +7.5
+     -
+     - 0 beyond stock
+     - 128,543 core
+   * - `signoff-clean-2 <signoff-clean-2.rst>`_
+     - cluster, release 1.1
+     - clean sign-off, 1b8522f and f431728
+     - +36.4
+     - 0
+     - +6.3
+     -
+     - 0 beyond stock
+     - 128,543 core
