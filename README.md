@@ -123,3 +123,13 @@ flow and is never committed.
 
 A stage is redone when the content of its inputs changes. `tools/` holds
 everything that is specific to one tool.
+
+## Releases
+
+| Release | Commit | Figures |
+|---|---|---|
+| 1.0 | 12d8c97 | `signoff-clean-1` and `release-1.0`, build of commit 50c5cf4 |
+| 1.0.1 | 8f5e685 (tag `release-1.0.1`) | `signoff-clean-2`, build of commit 1b8522f; the databases are release 1.0's |
+| 1.1 | 8f5e685 (tag `release-1.1`), the ECO of `eco/` on release 1.0.1's cluster | `signoff-clean-2` and `eco-row-tags-1` |
+
+Commits after 8f5e685 change only this table and the records.
