@@ -248,9 +248,9 @@ row.
        layouts, and the union of the windows read by all draws, counted by
        ``checks/drc_windows.py``. The windows that no draw read are named as
        a share of the die. No draw found a marker beyond the stock rules. The
-       partition's five draws read 90 of 121 windows; the cluster's three
-       read 546 of 1,378, and two further cluster draws were stopped, so
-       this stays open.
+       partition's five draws read 90 of 121 windows (74.4% of the die)
+       and the cluster's five read 729 of 1,378 (52.9%); the rest of each
+       die has not been read by any run (``drc-draws-1``).
      - ``drc-draws-1``
    * - F10
      - The cluster's clock skew rose from 25.5 to 32.7 ps between the runs

@@ -99,36 +99,44 @@ Cluster
      - 393,016 in 14 rules
      - 156 min
    * - ``--seed 3``
-     - 32 of 276, stopped
-     - not counted
-     - not judged
-     -
-     - stopped after 62 min
+     - 276
+     - 100
+     - 0
+     - 404,744 in 14 rules
+     - 79 min
    * - ``--seed 4``
-     - 32 of 276, stopped
-     - not counted
-     - not judged
-     -
-     - stopped after 62 min
+     - 276
+     - 83
+     - 0
+     - 395,564 in 14 rules
+     - 77 min
 
 ::
 
-   drc_windows: union 546 of 1378 windows (39.6% of the die), 832 unread (60.4%)
+   drc_windows: union 729 of 1378 windows (52.9% of the die), 649 unread (47.1%)
 
-Draws 3 and 4 of the cluster were stopped at 05:23 to leave the machine to
-the clean sign-off run, whose cluster run had been killed for lack of
-memory once; the sign-off command judges a draw only when all its windows
-have run, so their 32 windows each are not counted. Only two further draws
-of the cluster ran, against the four that were asked for, and this stays
-open in ``signoff/pending``. Of the cluster's die, 832 windows (60.4%) have
-not been read by any run. Six windows of the three cluster draws fitted
-several places of the grid and were put at the free place nearest their
-shapes, so the union may be off by a few windows.
+Of the cluster's die, 649 windows (47.1%) have not been read by any run.
+The draws favour wired windows, so each further draw adds fewer: 156, 114,
+100 and 83 new windows for seeds 1 to 4. Six windows of the first three
+cluster draws fitted several places of the grid and were put at the free
+place nearest their shapes, so the union may be off by a few windows; the
+script placed every window of seeds 3 and 4 on a place of its own.
+
+Seeds 3 and 4 were first started beside the clean sign-off run and stopped
+after 32 windows each, to leave it the machine; the sign-off command judges
+a draw only when all its windows have run, so those were not counted. They
+ran again in full on 2026-12-21 from 07:20, side by side at seven cores
+each (``-j 7``), on a cluster GDS with the same MD5 checksum
+(``a906fd8c...``) as the one that ``signoff-clean-2`` signed off and as a
+clean build of the release commit 8f5e685 made the same morning
+(``signoff-clean-3``). For their first hour they shared the machine with
+that build's partition sign-off run, which ran at a lower priority.
 
 The ECO's cluster (release 1.1) was read by its own default draw only: 276
 windows, 0 markers beyond the stock rules, 402,981 stock markers.
 
-Times are wall times on a machine shared with the clean sign-off run, the
-CI rehearsal and each other, at four cores a draw for the cluster and two for
-the partition, the draws at the lowest priority after 03:45. No draw found a
+Times of the partition's draws and of the cluster's seeds 1 and 2 are wall
+times on a machine shared with the clean sign-off run, the CI rehearsal and
+each other, at four cores a draw for the cluster and two for the partition,
+the draws at the lowest priority after 03:45. No draw found a
 marker beyond the stock rules, so no layout script changed.

@@ -47,11 +47,12 @@ flow, and release 1.1 is the ECO that make applies to them.
 Open, in `signoff/pending`: one mutant survivor of the sign-off command's
 draw, in `binarizer_packer`, which changes only cycle timing that the
 interface leaves free (the six other survivors of release 1.0 are proved
-equal, `runs/mutant-proofs-1.rst`), and two of the four further DRC draws
-of the cluster, which were stopped (`runs/drc-draws-1.rst`). The DRC deck
-has read the union of the draws, not the whole die. A CONTROL write that
-waits through the core reset starts no BIST; the interface now says so, and
-the RTL is unchanged (design review, F11).
+equal, `runs/mutant-proofs-1.rst`). The DRC deck has read the union of
+the draws, not the whole die: the default draw and four further draws of
+each level read 74.4% of the partition's die and 52.9% of the cluster's,
+with no marker beyond the stock rules (`runs/drc-draws-1.rst`). A CONTROL
+write that waits through the core reset starts no BIST; the interface now
+says so, and the RTL is unchanged (design review, F11).
 
 | Target | Limit | Release 1.0.1 | Release 1.1 (ECO) | Run |
 |---|---|---|---|---|
@@ -79,7 +80,7 @@ the RTL is unchanged (design review, F11).
 | Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts on the final netlists | 16 of 3,423 and one of 81; every chain shifts on the ECO's netlist | `signoff-clean-2` (`make scan-check-*`) |
 | Memory BIST | all 40 macros, shown on the final netlist | all 40 pass; a stuck cell planted in one memory is reported at that memory alone, in five runs over every memory kind | all 40 pass on the ECO's netlist; five planted faults each reported at its memory alone | `signoff-clean-2` (`make bist-check-cluster`) |
 | Coverage, mutants | the sign-off command's bars | partition 99.6% lines, 96.7% of mutants; cluster 99.2% lines, 90.0% of mutants | 99.3% lines, 90.0% of mutants (the one mutant of the new logic in the draw is caught) | `signoff-clean-2` |
-| DRC | no class beyond a stock block's | 0 markers beyond the stock rules in every draw; the union of the draws read 90 of the partition's 121 windows (74.4% of the die; default seed and seeds 1 to 4) and 546 of the cluster's 1,378 (39.6%; default seed and seeds 1 and 2; seeds 3 and 4 stopped); the rest is unread | 0 markers beyond the stock rules in the default draw of 276 windows | `signoff-clean-2`, `drc-draws-1` |
+| DRC | no class beyond a stock block's | 0 markers beyond the stock rules in every draw; the union of the draws read 90 of the partition's 121 windows (74.4% of the die; default seed and seeds 1 to 4) and 729 of the cluster's 1,378 (52.9%; default seed and seeds 1 to 4); the rest is unread | 0 markers beyond the stock rules in the default draw of 276 windows | `signoff-clean-2`, `drc-draws-1` |
 
 Figures that involve the memories rest on their typical-only timing views
 and on assumed memory power, so they are estimates. The sign-off command's
