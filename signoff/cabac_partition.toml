@@ -1,5 +1,6 @@
 include = "signoff/cabac_partition.limits.toml"
 design = "designs/cabac_partition.json"
+patience = 4
 
 [vars]
 build = "build"
