@@ -336,3 +336,30 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 128,543 core
+   * - `signoff-clean-3 <signoff-clean-3.rst>`_
+     - partition
+     - clean sign-off in one call, 7b50f47
+     - +41.2
+     - 0
+     - +7.2
+     -
+     - 0 beyond stock
+     - 10,851 core
+   * - `signoff-clean-3 <signoff-clean-3.rst>`_
+     - cluster, release 1.0.1
+     - clean sign-off in one call, 7b50f47
+     - +38.2
+     - 0
+     - +7.5
+     -
+     - 0 beyond stock
+     - 128,543 core
+   * - `signoff-clean-3 <signoff-clean-3.rst>`_
+     - cluster, release 1.1
+     - clean sign-off in one call, 7b50f47
+     - +36.4
+     - 0
+     - +6.3
+     -
+     - 0 beyond stock
+     - 128,543 core
