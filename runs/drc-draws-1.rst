@@ -127,10 +127,11 @@ after 32 windows each, to leave it the machine; the sign-off command judges
 a draw only when all its windows have run, so those were not counted. They
 ran again in full on 2026-12-21 from 07:20, side by side at seven cores
 each (``-j 7``), on a cluster GDS with the same MD5 checksum
-(``a906fd8c...``) as the one that ``signoff-clean-2`` signed off and as a
-clean build of the release commit 8f5e685 made the same morning
+(``a906fd8c...``) as the one that ``signoff-clean-2`` signed off and as
+the clean builds of commits 8f5e685 and 7b50f47 made the same morning
 (``signoff-clean-3``). For their first hour they shared the machine with
-that build's partition sign-off run, which ran at a lower priority.
+the build of 8f5e685 and its partition sign-off run, which ran at a lower
+priority.
 
 The ECO's cluster (release 1.1) was read by its own default draw only: 276
 windows, 0 markers beyond the stock rules, 402,981 stock markers.

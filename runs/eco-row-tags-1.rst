@@ -8,8 +8,8 @@ unchanged flow. ``make eco-route`` applies ``eco/row_tags.patch`` to a copy
 of the sources, and ``eco/row_tags.tcl`` edits the routed database. The
 figures below come from the build of commit 00dee4f on 2026-12-21 and from
 the sign-off command's runs on it (``--only`` runs of the frozen, logic,
-timing and layout groups); the clean run of record is
-``signoff-clean-2``.
+timing and layout groups); the clean runs of record are
+``signoff-clean-2`` and ``signoff-clean-3``, which gave the same figures.
 
 Cells added
 -----------
@@ -103,8 +103,8 @@ The worst setup and hold paths of the ECO cluster are release paths (a
 north input into P6, and a scan connection inside a relay); the new logic's
 worst paths are those above. The skew and the clock slew rose because 104
 sinks joined nine leaves, up to 24 sinks a leaf; the clocks check passes.
-The clean run of record (``signoff-clean-2``) gives the same figures as the
-build above.
+The clean runs of record (``signoff-clean-2`` and ``signoff-clean-3``) give
+the same figures as the build above.
 
 Frozen check and goals
 ----------------------

@@ -68,7 +68,8 @@ Every figure of the three reports (89, 97 and 102 figures) equals that of
 (``rtl_simulation_s``). The comparison read both runs' ``report.json``
 figure by figure. The GDS files have the same MD5 checksums as those of
 ``signoff-clean-2`` and of the build that the DRC draws read
-(cluster ``a906fd8c...``, partition ``300b6d02...``). The table of
+(release 1.0.1 cluster ``a906fd8c...``, release 1.1 cluster
+``76b61ebd...``, partition ``300b6d02...``). The table of
 ``signoff-clean-2`` therefore stands for this run too.
 
 The stages printed what ``signoff-clean-2`` printed: partition ECO stage
