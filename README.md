@@ -36,8 +36,8 @@ clusters: scan shift through every chain, the BIST of all 40 memories on
 the final netlists, the latency runs, four-state reset, flat timing across
 the hierarchy, the floorplan and scan targets, the exact IR run on the
 routed grids at both memory loads, and equivalence of the placed partition.
-Every figure of the three sign-off reports and every own-check figure
-equals that of the earlier clean build of commit 1b8522f
+Every figure of the three sign-off reports, and every own-check figure in
+the table below, equals that of the earlier clean build of commit 1b8522f
 (`runs/signoff-clean-2.rst`), and the GDS files have the same checksums.
 The attempt before it, at commit 8f5e685 on a machine loaded with DRC
 draws, failed the partition's RTL check on a time-out of its read of the
