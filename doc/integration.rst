@@ -592,3 +592,12 @@ Three inputs of the figures above are assumptions rather than results:
   conservative maps beside them.
 * The memories have no layout in the hand-off, so the GDS of either level is
   complete only once the chip's memories are merged in.
+
+The DRC figures are a sample as well. The sign-off command's deck reads a
+draw of windows about 10 um on a side, favouring those with more wires. Over
+its default draw and four further draws (seeds 1 to 4) of each level, with
+no marker beyond the rules that stock blocks break, the union read 90 of
+the partition's 121 windows (74.4% of its die) and 729 of the release 1.0.1
+cluster's 1,378 (52.9%); the release 1.1 cluster was read by its default
+draw of 276 windows only (``drc-draws-1``, ``signoff-clean-3``). The rest of
+each GDS that is handed over has not been read by any DRC run.
