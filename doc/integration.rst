@@ -12,7 +12,10 @@ power grid in the plan.
 Every figure below names the run that produced it, by the name of its record
 in ``runs/``. The figures of routed layouts come from the clean build of
 commit 50c5cf4 (``signoff-clean-1``), and the latency reports from
-``make handoff`` on that build (``release-1.0``).
+``make handoff`` on that build (``release-1.0``). The clean runs of release 1.0.1
+(``signoff-clean-2``, and ``signoff-clean-3`` of commit 7b50f47 in one
+call of ``make signoff``) built the same databases again and gave the same
+sign-off figures.
 
 Views
 -----
