@@ -4,6 +4,20 @@ THREADS ?= 8
 LANES ?= 2
 export FLOW_HOME ?= /opt/orfs/flow
 
+# a speed grade: GRADE=1100 builds the 1.1 GHz grade beside the 995 MHz releases; its
+# folders, constraints and configurations carry its name, and its cluster is built from
+# the patched sources of release 1.1
+GRADE ?=
+grade := $(if $(GRADE),_$(GRADE))
+PARTITION := $(BUILD)/cabac_partition$(grade)
+CLUSTER := $(BUILD)/cabac_cluster$(grade)
+VIEWS := $(PARTITION)/views
+ECO := $(BUILD)/cabac_cluster_eco
+GRADE_SDC := $(if $(GRADE),constraints/cabac_grade_$(GRADE).sdc)
+PARTITION_FUNC_SDC := constraints/cabac_partition$(grade).func.sdc
+CLUSTER_FUNC_SDC := constraints/cabac_cluster$(grade).func.sdc
+CLUSTER_COMMON_SDC := constraints/cabac_cluster$(grade)_common.sdc
+
 include tools/tools.mk
 -include tools/checks.mk
 -include tools/latency.mk
@@ -13,14 +27,15 @@ include tools/tools.mk
 
 PARTITION_FILES := $(shell cat rtl/cabac_partition.f)
 CLUSTER_FILES := $(shell cat rtl/cabac_cluster.f)
-PARTITION := $(BUILD)/cabac_partition
-CLUSTER := $(BUILD)/cabac_cluster
-VIEWS := $(PARTITION)/views
+# the cluster's source list and what its stages see of the sources
+CLUSTER_LIST := $(if $(GRADE),$(ECO)/src/cabac_cluster.f,rtl/cabac_cluster.f)
+CLUSTER_SOURCES := $(if $(GRADE),$(ECO)/src/patched,$(CLUSTER_FILES) rtl/cabac_cluster.f)
 
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
 	pictures floorplan-check floorplan-check-partition floorplan-check-cluster flat-timing equiv early \
 	bench bench-partition bench-cluster ci signoff signoff-partition signoff-cluster own-checks eco cluster-eco \
-	bump-sources mutant-proofs clean FORCE
+	bump-sources mutant-proofs own-checks-layout grade-designs grade-designs-check grade-function \
+	grades-function clean FORCE
 all: place cluster-place
 
 # content stamps: a stage is redone when the content of its inputs changes; each call
@@ -32,25 +47,30 @@ define stamp
 endef
 
 LAYOUT_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan.tcl
-PARTITION_SDC = constraints/cabac_partition.func.sdc constraints/cabac_partition_common.sdc
-CLUSTER_SDC = constraints/cabac_cluster.func.sdc constraints/cabac_cluster_common.sdc
+PARTITION_SDC = $(PARTITION_FUNC_SDC) constraints/cabac_partition_common.sdc $(GRADE_SDC)
+CLUSTER_SDC = $(CLUSTER_FUNC_SDC) $(CLUSTER_COMMON_SDC) $(GRADE_SDC)
 
 # partition: synthesis
 $(PARTITION)/synth.inputs: private STAMP_SETTINGS = LANES=$(LANES)
-$(PARTITION)/synth.inputs: $(PARTITION_FILES) rtl/cabac_partition.f constraints/cabac_partition.func.sdc \
-		constraints/cabac_partition_common.sdc tools/synth.tcl FORCE
+$(PARTITION)/synth.inputs: $(PARTITION_FILES) rtl/cabac_partition.f $(PARTITION_SDC) tools/synth.tcl FORCE
 	$(stamp)
 
 $(PARTITION)/synth/synth.v: $(PARTITION)/synth.inputs
 	@mkdir -p $(dir $@)
-	SYNTH_TOP=cabac_partition SYNTH_FILES=rtl/cabac_partition.f SYNTH_SDC=constraints/cabac_partition.func.sdc \
+	SYNTH_TOP=cabac_partition SYNTH_FILES=rtl/cabac_partition.f SYNTH_SDC=$(PARTITION_FUNC_SDC) \
 		SYNTH_OUT=$(dir $@) SYNTH_PARAMETERS="LANES=$(LANES)" \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	@grep -h "FLOW-040" $(dir $@)synth.log
 
 # partition: floorplan, grid, scan swap, placement, chains
 PARTITION_LAYOUT = BLOCK=cabac_partition OUT_DIR=$(abspath $(PARTITION)/pnr) THREADS=$(THREADS) \
-	SDC=$(abspath constraints/cabac_partition.func.sdc) PLACE_DENSITY=0.62 SCAN_CHAINS=8 TOP_LAYER=M6
+	SDC=$(abspath $(PARTITION_FUNC_SDC)) PLACE_DENSITY=0.62 SCAN_CHAINS=8 TOP_LAYER=M6 \
+	$(if $(GRADE),PARTITION_CORE="$(RELEASE_PARTITION_CORE)")
+# a grade keeps the release's partition outline: the core inside the 1.08 um margin of
+# the 106.272 x 106.380 um die
+RELEASE_PARTITION_CORE := 104.112 104.220
+# and release 1.1's cluster pins, name by name, from its routed DEF
+RELEASE_PIN_DEF := $(ECO)/pnr/6_final.def
 
 $(PARTITION)/floorplan.inputs: $(PARTITION)/synth/synth.v $(LAYOUT_SCRIPTS) $(PARTITION_SDC) flow/cabac_partition/floorplan.tcl \
 		flow/cabac_partition/pdn.tcl FORCE
@@ -114,26 +134,25 @@ $(VIEWS)/cabac_partition.lef: $(VIEWS)/cabac_partition_slow.lib
 views: $(VIEWS)/cabac_partition.lef $(VIEWS)/cabac_partition_typical.lib $(VIEWS)/cabac_partition_fast.lib
 
 # cluster: synthesis around the hardened partition
-$(CLUSTER)/synth.inputs: $(CLUSTER_FILES) rtl/cabac_cluster.f constraints/cabac_cluster.func.sdc \
-		constraints/cabac_cluster_common.sdc tools/synth.tcl $(VIEWS)/cabac_partition_slow.lib FORCE
+$(CLUSTER)/synth.inputs: $(CLUSTER_SOURCES) $(CLUSTER_SDC) tools/synth.tcl $(VIEWS)/cabac_partition_slow.lib FORCE
 	$(stamp)
 
 $(CLUSTER)/synth/synth.v: $(CLUSTER)/synth.inputs
 	@mkdir -p $(dir $@)
-	SYNTH_TOP=cabac_cluster SYNTH_FILES=rtl/cabac_cluster.f SYNTH_SDC=constraints/cabac_cluster.func.sdc \
+	SYNTH_TOP=cabac_cluster SYNTH_FILES=$(CLUSTER_LIST) SYNTH_SDC=$(CLUSTER_FUNC_SDC) \
 		SYNTH_OUT=$(dir $@) SYNTH_LIBS=$(abspath $(VIEWS)/cabac_partition_slow.lib) SYNTH_BLACKBOXES=cabac_partition \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	@grep -h "FLOW-040" $(dir $@)synth.log
 
 CLUSTER_LAYOUT = BLOCK=cabac_cluster OUT_DIR=$(abspath $(CLUSTER)/pnr) THREADS=$(THREADS) \
-	SDC=$(abspath constraints/cabac_cluster.func.sdc) PLACE_DENSITY=0.55 SCAN_CHAINS=17 TOP_LAYER=M7 \
+	SDC=$(abspath $(CLUSTER_FUNC_SDC)) PLACE_DENSITY=0.55 SCAN_CHAINS=17 TOP_LAYER=M7 \
 	EXTRA_LEFS=$(abspath $(VIEWS)/cabac_partition.lef) \
 	EXTRA_LIBS="slow $(abspath $(VIEWS)/cabac_partition_slow.lib) fast $(abspath $(VIEWS)/cabac_partition_fast.lib)" \
 	PARTITION_CHAIN_LENGTHS="$$(sed -n 's/^scan: chain [0-9]* holds \([0-9]*\) flops/\1/p' $(PARTITION)/pnr/3_place.log)"
 
 $(CLUSTER)/floorplan.inputs: $(CLUSTER)/synth/synth.v $(VIEWS)/cabac_partition.lef $(VIEWS)/cabac_partition_fast.lib \
 		$(LAYOUT_SCRIPTS) $(CLUSTER_SDC) \
-		flow/cabac_cluster/floorplan.tcl flow/cabac_cluster/pdn.tcl FORCE
+		flow/cabac_cluster/floorplan.tcl flow/cabac_cluster/pdn.tcl $(if $(GRADE),$(RELEASE_PIN_DEF) flow/cabac_cluster/release_pins.tcl) FORCE
 	$(stamp)
 
 $(CLUSTER)/pnr/2_floorplan.odb: $(CLUSTER)/floorplan.inputs
@@ -141,6 +160,9 @@ $(CLUSTER)/pnr/2_floorplan.odb: $(CLUSTER)/floorplan.inputs
 	$(CLUSTER_LAYOUT) NETLIST=$(abspath $(CLUSTER)/synth/synth.v) $(LAYOUT_RUN) flow/floorplan.tcl \
 		> $(dir $@)2_floorplan.log 2>&1 || (tail -20 $(dir $@)2_floorplan.log; exit 1)
 	@grep -h "outline:" $(dir $@)2_floorplan.log
+	$(if $(GRADE),$(CLUSTER_LAYOUT) PIN_DEF=$(abspath $(RELEASE_PIN_DEF)) $(LAYOUT_RUN) flow/cabac_cluster/release_pins.tcl \
+		> $(dir $@)2_release_pins.log 2>&1 || (tail -20 $(dir $@)2_release_pins.log; exit 1))
+	$(if $(GRADE),@grep -h "^release_pins:" $(dir $@)2_release_pins.log)
 
 # grid-only run: each partition a current sink at its pins, fed from the cluster's bumps
 PEAK_PARTITION_MW ?= 20
@@ -251,15 +273,15 @@ floorplan-check: floorplan-check-partition floorplan-check-cluster
 # equivalence of the placed partition with its RTL, scan held off
 equiv: $(PARTITION)/pnr/3_place.odb
 	HINTS=$(PARTITION)/synth/stages tools/equiv.sh cabac_partition rtl/cabac_partition.f \
-		$(PARTITION)/pnr/3_place.v $(BUILD)/equiv/cabac_partition LANES=$(LANES)
+		$(PARTITION)/pnr/3_place.v $(BUILD)/equiv/cabac_partition$(grade) LANES=$(LANES)
 
 # setup and hold across the hierarchy, flat, one corner a session
-FLAT ?= $(BUILD)/checks/flat
+FLAT ?= $(BUILD)/checks$(grade)/flat
 FLAT_CLUSTER ?= $(CLUSTER)
 flat-timing: $(FLAT_CLUSTER)/pnr/6_final.odb $(PARTITION)/pnr/6_final.odb checks/flat_timing.tcl
 	@mkdir -p $(FLAT)
 	set -e; for corner in slow fast; do \
-		CORNER=$$corner OUT_DIR=$(abspath $(FLAT)) SDC=$(abspath constraints/cabac_cluster.func.sdc) \
+		CORNER=$$corner OUT_DIR=$(abspath $(FLAT)) SDC=$(abspath $(CLUSTER_FUNC_SDC)) \
 		PARTITION_NETLIST=$(abspath $(PARTITION)/pnr/6_final.v) PARTITION_SPEF=$(abspath $(PARTITION)/pnr/6_final.spef) \
 		CLUSTER_NETLIST=$(abspath $(FLAT_CLUSTER)/pnr/6_final.v) CLUSTER_SPEF=$(abspath $(FLAT_CLUSTER)/pnr/6_final.spef) \
 		sta -no_splash -exit checks/flat_timing.tcl > $(FLAT)/flat_$$corner.log 2>&1 \
@@ -268,17 +290,18 @@ flat-timing: $(FLAT_CLUSTER)/pnr/6_final.odb $(PARTITION)/pnr/6_final.odb checks
 
 # the cluster synthesized around the partition as a black box, with no view of it yet:
 # its early check needs no routed partition
-$(CLUSTER)/synth_early/synth.v: $(CLUSTER_FILES) rtl/cabac_cluster.f constraints/cabac_cluster.func.sdc \
-		constraints/cabac_cluster_common.sdc tools/synth.tcl
+$(CLUSTER)/synth_early/synth.v: $(CLUSTER_SOURCES) $(CLUSTER_SDC) tools/synth.tcl
 	@mkdir -p $(dir $@)
-	SYNTH_TOP=cabac_cluster SYNTH_FILES=rtl/cabac_cluster.f SYNTH_SDC=constraints/cabac_cluster.func.sdc \
+	SYNTH_TOP=cabac_cluster SYNTH_FILES=$(CLUSTER_LIST) SYNTH_SDC=$(CLUSTER_FUNC_SDC) \
 		SYNTH_OUT=$(dir $@) SYNTH_BLACKBOXES=cabac_partition \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 
 # the sign-off command's early checks of both levels: constraints and taps before routing
 early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth_early/synth.v
-	signoff run signoff/cabac_partition.toml --early $(PARTITION)/pnr/3_place.def --out $(BUILD)/signoff/early_partition
-	signoff run signoff/cabac_cluster.toml --early $(CLUSTER)/synth_early/synth.v --out $(BUILD)/signoff/early_cluster
+	signoff run signoff/cabac_partition$(grade).toml --early $(PARTITION)/pnr/3_place.def \
+		--out $(BUILD)/signoff/early_partition$(grade)
+	signoff run signoff/cabac_cluster$(grade).toml --early $(CLUSTER)/synth_early/synth.v \
+		--out $(BUILD)/signoff/early_cluster$(grade)
 
 # the sign-off command's function checks, coverage since RTL freeze; one target a level,
 # so that make runs them beside the flow
@@ -290,10 +313,34 @@ bench-cluster:
 		--out $(BUILD)/signoff/function_cluster
 bench: bench-partition bench-cluster
 
+# a grade's design descriptions are committed with their generator, designs/grade.py, which
+# reads the period from the grade's constraints; the check fails where a committed one is
+# not what the generator writes, and is seen to fail on a description with another period
+GRADES := 1100
+grade-designs: eco-source
+	python3 designs/grade.py $(GRADE) $(ECO)/src designs
+grade-designs-check: eco-source
+	@mkdir -p $(BUILD)/grade_designs
+	python3 designs/grade.py $(GRADE) $(ECO)/src $(BUILD)/grade_designs
+	set -e; for level in cabac_partition cabac_cluster; do \
+		cmp designs/$${level}_$(GRADE).json $(BUILD)/grade_designs/$${level}_$(GRADE).json \
+		|| (echo "designs/$${level}_$(GRADE).json is not what designs/grade.py writes"; exit 1); \
+		sed 's/"period_ns": 0\./"period_ns": 9./' designs/$${level}_$(GRADE).json > $(BUILD)/grade_designs/bad.json; \
+		if cmp -s $(BUILD)/grade_designs/bad.json $(BUILD)/grade_designs/$${level}_$(GRADE).json; then \
+		echo "grade design check passed a description with another period"; exit 1; fi; done
+
+# the grade's lock and design checks, for CI
+grade-function: grade-designs-check
+	signoff run signoff/cabac_partition$(grade).toml --only lock,design --out $(BUILD)/signoff/function_partition$(grade)
+	signoff run signoff/cabac_cluster$(grade).toml --only lock,design --out $(BUILD)/signoff/function_cluster$(grade)
+grades-function:
+	set -e; for grade in $(GRADES); do $(MAKE) GRADE=$$grade grade-function; done
+
 # CI: function checks, the partition through global placement and its equivalence, the early
-# checks, four-state reset and the floorplan and scan targets; routing and the cluster's
-# layout stay in make signoff
-ci: bench-cluster bench-partition place equiv floorplan-check-partition early xcheck-partition xcheck-cluster
+# checks, four-state reset and the floorplan and scan targets, and each grade's lock and
+# design checks; routing and the cluster's layout stay in make signoff
+ci: bench-cluster bench-partition place equiv floorplan-check-partition early xcheck-partition xcheck-cluster \
+	grades-function
 
 # every level from synthesis to GDS through the ECO stage, and the release 1.1 ECO on the
 # routed cluster, then the sign-off command on each level with its figures recorded, and the
@@ -302,12 +349,21 @@ SIGNOFF_FLAGS ?= --record
 FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v \
 	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
 signoff-partition: gds views
-	signoff run signoff/cabac_partition.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_partition
+	signoff run signoff/cabac_partition$(grade).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/cabac_partition$(grade)
 signoff-cluster: gds views cluster-gds
-	signoff run signoff/cabac_cluster.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cabac_cluster
-own-checks: gds views cluster-gds
-	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS)
-	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid ir-exact equiv
+	signoff run signoff/cabac_cluster$(grade).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
+		--out $(BUILD)/signoff/cabac_cluster$(grade)
+# a grade's checks keep folders of their own, and read its logs, netlists and sources
+GRADE_CHECKS = $(if $(GRADE),CHECKS=$(BUILD)/checks$(grade) LATENCY=$(BUILD)/latency$(grade) \
+	PARTITION_PLACE_LOG=$(PARTITION)/pnr/3_place.log CLUSTER_PLACE_LOG=$(CLUSTER)/pnr/3_place.log \
+	BIST_CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v BIST_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v \
+	LATENCY_CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v LATENCY_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v)
+GRADE_CLUSTER_RTL = $(if $(GRADE),CHECK_CLUSTER_RTL="$$(tr '\n' ' ' < $(ECO)/src/cabac_cluster.f)")
+own-checks: own-checks-layout ir-exact
+own-checks-layout: gds views cluster-gds
+	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS) $(GRADE_CHECKS)
+	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid equiv $(GRADE_CHECKS) $(GRADE_CLUSTER_RTL)
 
 # the proofs of the mutant survivors
 PROOF_THREADS ?= 3
@@ -318,6 +374,7 @@ mutant-proofs:
 # read the power tables of the sign-off runs; the runs of a phase go side by side, and
 # every phase runs even when an earlier one failed
 SIGNOFF_JOBS ?= 2
+ifeq ($(GRADE),)
 signoff:
 	$(MAKE) gds views cluster-gds eco-gds eco-synth eco-design
 	status=0; \
@@ -325,5 +382,18 @@ signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-cluster signoff-cluster-eco || status=1; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) own-checks own-checks-eco || status=1; \
 	exit $$status
+else
+# a grade: release 1.1's routed cluster first, the frozen start of the grade's cluster, then
+# the grade's levels; the layout checks go beside the partition's sign-off, and the exact
+# IR run follows the cluster's, whose power table it reads
+signoff:
+	$(MAKE) GRADE= eco-route eco-source
+	$(MAKE) gds views cluster-gds
+	status=0; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-partition own-checks-layout || status=1; \
+	$(MAKE) -k signoff-cluster || status=1; \
+	$(MAKE) -k ir-exact || status=1; \
+	exit $$status
+endif
 
 -include mk/eco.mk

@@ -1,5 +1,5 @@
 # release 1.1: the snapshot row tag registers, as an ECO on the released routed cluster
-ECO := $(BUILD)/cabac_cluster_eco
+ECO ?= $(BUILD)/cabac_cluster_eco
 ECO_SOURCES := rtl tb model designs
 ECO_PATCH := eco/row_tags.patch
 
@@ -18,6 +18,11 @@ $(ECO)/src/patched: $(ECO)/source.inputs
 	@# the marker carries the sources' stamp, so the stages after it see their content
 	@cp $< $@
 
+eco-source: $(ECO)/src/patched
+
+# the rest of the ECO is release 1.1's alone: a speed grade builds from the patched sources
+# and reads the ECO's routed cluster as its frozen start, both made without GRADE
+ifeq ($(GRADE),)
 # the patched cluster, synthesized as the release's was, for the equivalence check
 $(ECO)/synth.inputs: $(ECO)/src/patched constraints/cabac_cluster.func.sdc constraints/cabac_cluster_common.sdc \
 		tools/synth.tcl $(VIEWS)/cabac_partition_slow.lib FORCE
@@ -30,7 +35,6 @@ $(ECO)/synth/synth.v: $(ECO)/synth.inputs
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	@grep -h "FLOW-040" $(dir $@)synth.log
 
-eco-source: $(ECO)/src/patched
 eco-synth: $(ECO)/synth/synth.v
 
 # the ECO on the released routed cluster, then its GDS with the released partitions
@@ -113,3 +117,4 @@ eco-clean:
 clean: eco-clean
 
 .PHONY: eco-scan-bist eco-xcheck eco-flat eco-floorplan eco-ir signoff-cluster-eco own-checks-eco bench-cluster-eco handoff-eco eco-clean eco-design
+endif

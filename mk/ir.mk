@@ -7,11 +7,13 @@ CIRCUIT_RUN ?= ngspice -b
 
 # exact run: the top's routed grid and eight copies of the partition's, solved flat per rail,
 # each level at the instance powers of its own workload run
-IR_EXACT := $(BUILD)/cabac_cluster/pnr
+IR_EXACT := $(CLUSTER)/pnr
 IR_EXACT_RAILS ?= 2
 SIGNOFF_RUNS ?= $(BUILD)/signoff
-partition_run := $(SIGNOFF_RUNS)/cabac_partition
-cluster_run := $(SIGNOFF_RUNS)/cabac_cluster
+partition_run := $(SIGNOFF_RUNS)/cabac_partition$(grade)
+cluster_run := $(SIGNOFF_RUNS)/cabac_cluster$(grade)
+partition_limits := signoff/cabac_partition$(grade).limits.toml
+cluster_limits := signoff/cabac_cluster$(grade).limits.toml
 
 # one run per memory basis, by file stem: ir_exact takes each memory at its assumed power
 # alone, which is the specification's peak load; ir_exact_conservative adds the memory's
@@ -26,28 +28,28 @@ $(ir_exact_stems:%=$(IR_EXACT)/%/ir_exact.inputs): private STAMP_SETTINGS = IR_S
 $(ir_exact_stems:%=$(IR_EXACT)/%/ir_exact.inputs): $(IR_EXACT)/%/ir_exact.inputs: \
 		$(partition_run)/power/instances.tsv $(partition_run)/report.json \
 		$(cluster_run)/power/instances.tsv $(cluster_run)/report.json \
-		signoff/cabac_partition.limits.toml signoff/cabac_cluster.limits.toml FORCE
+		$(partition_limits) $(cluster_limits) FORCE
 	$(stamp)
 
 # power lists, with the composition of each level beside them
 $(ir_exact_stems:%=$(IR_EXACT)/%/partition.power): $(IR_EXACT)/%/partition.power: $(IR_EXACT)/%/ir_exact.inputs \
 		flow/cabac_cluster/ir_exact.py
 	python3 flow/cabac_cluster/ir_exact.py powers $(ir_basis_$*) $(partition_run)/power/instances.tsv \
-		$(partition_run)/report.json signoff/cabac_partition.limits.toml $(IR_SCALE) $@.tmp > $@.log || (cat $@.log; exit 1)
+		$(partition_run)/report.json $(partition_limits) $(IR_SCALE) $@.tmp > $@.log || (cat $@.log; exit 1)
 	@cat $@.log
 	@mv $@.tmp $@
 
 $(ir_exact_stems:%=$(IR_EXACT)/%/top.power): $(IR_EXACT)/%/top.power: $(IR_EXACT)/%/ir_exact.inputs \
 		flow/cabac_cluster/ir_exact.py
 	python3 flow/cabac_cluster/ir_exact.py powers $(ir_basis_$*) $(cluster_run)/power/instances.tsv \
-		$(cluster_run)/report.json signoff/cabac_cluster.limits.toml $(IR_SCALE) $@.tmp \
+		$(cluster_run)/report.json $(cluster_limits) $(IR_SCALE) $@.tmp \
 		cabac_partition $(partition_run)/power/instances.tsv $(partition_run)/report.json \
-		signoff/cabac_partition.limits.toml > $@.log || (cat $@.log; exit 1)
+		$(partition_limits) > $@.log || (cat $@.log; exit 1)
 	@cat $@.log
 	@mv $@.tmp $@
 
 # supply decks of each level, written by the router
-$(ir_exact_stems:%=$(IR_EXACT)/%_partition.log): $(IR_EXACT)/%_partition.log: $(BUILD)/cabac_partition/pnr/6_final.odb \
+$(ir_exact_stems:%=$(IR_EXACT)/%_partition.log): $(IR_EXACT)/%_partition.log: $(PARTITION)/pnr/6_final.odb \
 		$(IR_EXACT)/%/partition.power flow/cabac_cluster/ir_exact_partition.tcl flow/cabac_cluster/ir_exact_powers.tcl
 	$(PARTITION_LAYOUT) THREADS=$(IR_JOBS) PARTITION_DB=$(abspath $<) POWER_LIST=$(abspath $(IR_EXACT)/$*/partition.power) \
 		IR_DIR=$(abspath $(IR_EXACT)) IR_NAME=$* IR_SUPPLY_V=$(IR_SUPPLY_V) \

@@ -20,6 +20,13 @@ foreach inst [$block_db getInsts] {
 set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set core_width [expr {ceil($core_side / $site_width / 2) * 2 * $site_width}]
 set core_height [expr {ceil($core_side / $row_height / 2) * 2 * $row_height}]
+# a speed grade keeps its release's outline, so that it drops in: PARTITION_CORE names
+# the core's width and height in um
+if {[info exists ::env(PARTITION_CORE)]} {
+    lassign $::env(PARTITION_CORE) core_width core_height
+    puts [format "outline: core kept at %.3f x %.3f um, %.1f%% utilization" $core_width $core_height \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
