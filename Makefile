@@ -362,7 +362,8 @@ GRADE_CHECKS = $(if $(GRADE),CHECKS=$(BUILD)/checks$(grade) LATENCY=$(BUILD)/lat
 GRADE_CLUSTER_RTL = $(if $(GRADE),CHECK_CLUSTER_RTL="$$(tr '\n' ' ' < $(ECO)/src/cabac_cluster.f)")
 own-checks: own-checks-layout ir-exact
 own-checks-layout: gds views cluster-gds
-	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS) $(GRADE_CHECKS)
+	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS) $(GRADE_CHECKS) \
+		$(if $(GRADE),row-tags-netlist ROW_TAG_CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v)
 	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid equiv $(GRADE_CHECKS) $(GRADE_CLUSTER_RTL)
 
 # the proofs of the mutant survivors

@@ -84,7 +84,7 @@ signoff-cluster-eco: gds views eco-gds eco-synth eco-design
 own-checks-eco: eco-scan-bist eco-xcheck eco-flat eco-floorplan eco-ir
 
 eco-scan-bist: gds views eco-gds
-	$(MAKE) scan-check-cluster bist-check-cluster latency-netlist $(ECO_NETLISTS) \
+	$(MAKE) scan-check-cluster bist-check-cluster latency-netlist row-tags-netlist $(ECO_NETLISTS) \
 		CLUSTER_CHAIN_LENGTHS="$(ECO_CHAIN_LENGTHS)"
 
 eco-xcheck: eco-source
