@@ -68,6 +68,8 @@ proc level_of {pin} {
 set rules {
     "unused carry" * FAx1_ASAP7_75t_* CON
         "only the adder's sum is used, and its carry-out drives nothing"
+    "unused sum" * FAx1_ASAP7_75t_* SN
+        "only the adder's carry is used, and its sum drives nothing"
     "orphan tie" cluster TIELOx1_ASAP7_75t_* L
         "scan stitching took scan_out[16] off the buffer behind this tie, and placement removed the buffer"
 }
