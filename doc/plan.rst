@@ -590,3 +590,105 @@ Margins
    * - IR drop at peak
      - top 2.0%, partition 0.4%
      - 3% per rail at 1.25 x peak
+
+The 1.1 GHz grade
+-----------------
+
+The grade is release 1.1's design closed at a core clock of 0.909 ns
+(1.1 GHz), for an encoder whose pipeline runs 10% faster, as a drop-in for
+the 995 MHz cluster. Everything else in this plan holds for it; this section
+gives what differs and how each figure of the grade is derived.
+
+What is built
+~~~~~~~~~~~~~
+
+* Function: release 1.1's, the sources with ``eco/row_tags.patch`` applied
+  to a copy (``make eco-source``). The grade is built from synthesis at both
+  levels, so the row tag registers are synthesized, placed, clocked and
+  scanned with the rest of the top. No RTL change is planned; one would be a
+  patch of the grade's own, applied to a copy as the ECO's is, taken only
+  when the paths of a recorded run show a cause that no implementation change
+  can fix.
+* Outlines: the partition keeps release 1.0.1's die of 106.272 x 106.380 um
+  (the floorplan takes the core of 104.112 x 104.220 um from
+  ``PARTITION_CORE`` in place of the netlist's area), so the cluster's
+  floorplan gives release 1.1's die of 520.56 x 259.74 um.
+* Pins: the cluster's floorplan copies every signal pin's layer, shape and
+  place from release 1.1's routed DEF (``flow/cabac_cluster/release_pins.tcl``);
+  the sign-off command's ``[frozen]`` table of ``cabac_cluster_1100`` holds
+  ports, pins, pin order and outline against that DEF. Bumps, the PLL
+  keep-out and the 17 scan chains are those of the release.
+* Make: ``GRADE=1100`` on any target builds the grade in folders of its own
+  (``build/cabac_partition_1100``, ``build/cabac_cluster_1100``,
+  ``build/checks_1100``, ``build/signoff/*_1100``); without it make builds
+  the 995 MHz releases, whose files are unchanged.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+The period is written once, in ``constraints/cabac_grade_1100.sdc``. The
+grade's functional constraints of both levels, its cluster's shift
+constraints (the crossing and reset bounds of one core period) and
+``designs/grade.py``, which writes the grade's design descriptions, read it
+from there. Shift (10 ns), ``reg_clk`` (10 ns), the uncertainties, the
+cluster's port budgets, the IR limits, the cell ceilings, the outlines and
+the throughput goals are those of the releases.
+
+The partition's port budgets follow the same derivation as at 995 MHz
+(Timing budgets, above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Derivation
+     - 995 MHz
+     - Grade
+   * - north inputs
+     - the cluster's 400 ps plus the top's 200 ps of wire
+     - 600 ps
+     - 600 ps, 279 ps left inside
+   * - north outputs
+     - the cluster's 400 ps plus the top's 150 ps of wire
+     - 550 ps
+     - 550 ps, 329 ps left inside
+   * - spine links
+     - half the period
+     - 500 ps
+     - 454.5 ps
+
+The north budgets do not scale with the period, because the wire that they
+count does not. The flat run of release 1.1 at the grade's period put a
+north input at the partition's pin 190 ps after the cluster's pin at SS
+(``grade-1100-closure-1``), which the 200 ps cover. The measure is from the
+mean arrival of ``clk`` at the partition's registers, as before: the top's
+tree balances each partition's pin against its insertion delay, so the
+partition's and the top's registers meet within the tree's skew, which the
+uncertainty counts. In the sign-off configuration the spine budgets are
+written as 50% of the period.
+
+Goals of the grade
+~~~~~~~~~~~~~~~~~~
+
+Set before the grade's first runs, from release 1.1's sign-off figures
+(``signoff-clean-3``):
+
+* Power. The sign-off command's power is mostly dynamic and scales with the
+  clock: 1.005 / 0.909 = 1.106. Faster cells (SLVT where a path needs it)
+  and more repair buffers are allowed another 5%. The partition's 40.86 mW
+  gives 47.4 mW, a goal of at most 48 mW; the cluster's 331.42 mW gives
+  384.9 mW, a goal of at most 385 mW.
+* The locked limits' goals stand unchanged: 275 and 2,000 pixels per 1,000
+  cycles, and the die areas.
+* The ECO's goals on cells added, moved and removed and on nets routed again
+  have no meaning for a build from synthesis and are not set.
+
+IR drop
+~~~~~~~
+
+The grade's peak is the grade's power: the memories' assumed power scales
+with the access rate (3.32 mW for each 256x32 and 128x64, 1.66 mW for each
+64x28, 13.28 mW a partition), and the cells' power with the clock. The
+limits per level (0.4% and 2.0% at peak) and for both levels together (3% a
+rail at 1.25 times peak, at the specification's load and at the conservative
+load) are the releases', on the same grid.
