@@ -46,3 +46,18 @@ cabac_partition,setup_slack_ns,0.041239
 cabac_partition,synth_cells,33468
 cabac_partition,timed_endpoints,27258
 cabac_partition,wire_length_um,231177
+cabac_partition_1100,bench_busy_end_ns,104120
+cabac_partition_1100,bench_busy_start_ns,10030
+cabac_partition_1100,bench_pixels_per_kcycle,396
+cabac_partition_1100,cell_area_um2,5526.27
+cabac_partition_1100,core_area_um2,10850.6
+cabac_partition_1100,die_area_um2,11305.2
+cabac_partition_1100,excepted_endpoints,0
+cabac_partition_1100,exceptions,2
+cabac_partition_1100,hold_slack_ns,0.0081
+cabac_partition_1100,period_ns,0.909
+cabac_partition_1100,power_mw,45.1041
+cabac_partition_1100,setup_slack_ns,0.032326
+cabac_partition_1100,synth_cells,33427
+cabac_partition_1100,timed_endpoints,27254
+cabac_partition_1100,wire_length_um,226807
