@@ -1,14 +1,21 @@
 BUILD ?= build
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(grade)
 HANDOFF_RUNS := $(HANDOFF)/timing
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-handoff_partition := $(BUILD)/cabac_partition
-handoff_cluster := $(BUILD)/cabac_cluster
+handoff_partition := $(PARTITION)
+handoff_cluster := $(CLUSTER)
 handoff_views := $(handoff_partition)/views
 handoff_level_cabac_partition = $(handoff_partition)
 handoff_level_cabac_cluster = $(handoff_cluster)
+
+# the constraints of each level, a grade's where it has its own
+handoff_sdcs_cabac_partition = $(PARTITION_FUNC_SDC) constraints/cabac_partition.shift.sdc \
+	constraints/cabac_partition_common.sdc $(GRADE_SDC)
+handoff_sdcs_cabac_cluster = $(CLUSTER_FUNC_SDC) $(if $(GRADE),constraints/cabac_cluster$(grade).shift.sdc,constraints/cabac_cluster.shift.sdc) \
+	$(CLUSTER_COMMON_SDC) $(GRADE_SDC)
+handoff_mode_sdc = $(filter %.$(2).sdc,$(handoff_sdcs_$(1)))
 
 # the final database of each level, and the log of the stage that wrote it with its netlist and SPEF
 HANDOFF_STAGE ?= 6_final
@@ -34,10 +41,10 @@ handoff_mode = $(word 1,$(subst ., ,$*))
 handoff_corner = $(word 2,$(subst ., ,$*))
 
 $(HANDOFF_RUNS)/cabac_partition.%.rpt $(HANDOFF_RUNS)/cabac_partition.%.sdc: $(handoff_partition)/pnr/$(HANDOFF_STAGE).odb \
-		$(handoff_partition)/pnr/6_final.spef flow/handoff.tcl flow/setup.tcl $(wildcard constraints/cabac_partition*.sdc)
+		$(handoff_partition)/pnr/6_final.spef flow/handoff.tcl flow/setup.tcl $(handoff_sdcs_cabac_partition)
 	@mkdir -p $(HANDOFF_RUNS)
 	BLOCK=cabac_partition OUT_DIR=$(abspath $(handoff_partition)/pnr) HANDOFF_STAGE=$(HANDOFF_STAGE) THREADS=$(HANDOFF_THREADS) \
-		SDC=$(abspath constraints/cabac_partition.$(handoff_mode).sdc) CORNERS=$(handoff_corner) HANDOFF_MODE=$(handoff_mode) \
+		SDC=$(abspath $(call handoff_mode_sdc,cabac_partition,$(handoff_mode))) CORNERS=$(handoff_corner) HANDOFF_MODE=$(handoff_mode) \
 		HANDOFF_REPORT=$(abspath $(HANDOFF_RUNS)/cabac_partition.$*.rpt) HANDOFF_SDC=$(abspath $(HANDOFF_RUNS)/cabac_partition.$*.sdc) \
 		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_RUNS)/cabac_partition.$*.log 2>&1 \
 		|| (tail -20 $(HANDOFF_RUNS)/cabac_partition.$*.log; exit 1)
@@ -47,10 +54,10 @@ $(HANDOFF_RUNS)/cabac_partition.%.rpt $(HANDOFF_RUNS)/cabac_partition.%.sdc: $(h
 $(HANDOFF_RUNS)/cabac_cluster.%.rpt $(HANDOFF_RUNS)/cabac_cluster.%.sdc: $(handoff_cluster)/pnr/$(HANDOFF_STAGE).odb \
 		$(handoff_cluster)/pnr/6_final.spef $(handoff_views)/cabac_partition.lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(handoff_views)/cabac_partition_$(corner).lib) \
-		flow/handoff.tcl flow/setup.tcl $(wildcard constraints/cabac_cluster*.sdc)
+		flow/handoff.tcl flow/setup.tcl $(handoff_sdcs_cabac_cluster)
 	@mkdir -p $(HANDOFF_RUNS)
 	BLOCK=cabac_cluster OUT_DIR=$(abspath $(handoff_cluster)/pnr) HANDOFF_STAGE=$(HANDOFF_STAGE) THREADS=$(HANDOFF_THREADS) \
-		SDC=$(abspath constraints/cabac_cluster.$(handoff_mode).sdc) CORNERS=$(handoff_corner) HANDOFF_MODE=$(handoff_mode) \
+		SDC=$(abspath $(call handoff_mode_sdc,cabac_cluster,$(handoff_mode))) CORNERS=$(handoff_corner) HANDOFF_MODE=$(handoff_mode) \
 		EXTRA_LEFS=$(abspath $(handoff_views)/cabac_partition.lef) \
 		EXTRA_LIBS="$(handoff_corner) $(abspath $(handoff_views)/cabac_partition_$(handoff_corner).lib)" \
 		$(if $(filter func.slow,$*),HANDOFF_LEF=$(abspath $(HANDOFF_RUNS)/cabac_cluster.lef)) \
@@ -75,7 +82,7 @@ handoff_files = \
 		--file $(level)/$(level).v $(handoff_level_$(level))/pnr/6_final.v $(handoff_level_$(level))/pnr/$(HANDOFF_STAGE_LOG) \
 		--file $(level)/$(level).spef $(handoff_level_$(level))/pnr/6_final.spef \
 			$(handoff_level_$(level))/pnr/$(HANDOFF_STAGE_LOG) \
-		$(foreach sdc,$(wildcard constraints/$(level).*.sdc constraints/$(level)_*.sdc),\
+		$(foreach sdc,$(handoff_sdcs_$(level)),\
 			--file $(level)/sdc/$(notdir $(sdc)) $(sdc) committed)) \
 	$(foreach session,$(HANDOFF_SESSIONS), \
 		--file $(firstword $(subst ., ,$(session)))/sdc/resolved/$(session).sdc $(HANDOFF_RUNS)/$(session).sdc \
