@@ -106,6 +106,83 @@ sinks joined nine leaves, up to 24 sinks a leaf; the clocks check passes.
 The clean runs of record (``signoff-clean-2`` and ``signoff-clean-3``) give
 the same figures as the build above.
 
+A leaf buffer beside each relay group
+-------------------------------------
+
+Release 1.1 hung its 104 registers on the nearest leaves of the released
+tree. ``checks/clock_leaves.tcl`` read both routed clusters at TT in OpenSTA
+with their extracted SPEF and the partitions' typical views (2026-12-21,
+databases of this session's build of commit f30e465, with the GDS checksums
+of ``signoff-clean-3``). Of the tree's 195 leaves, these nine took the
+registers; their sinks, load, worst slew at a sink and latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Release 1.0.1
+     - Release 1.1
+   * - ``clkbuf_leaf_161_clk``
+     - 11 sinks, 5.4 fF, 22.2 ps, 423 ps
+     - 24 (13 tags), 12.3 fF, 42.4 ps, 435 ps
+   * - ``clkbuf_leaf_152_clk``
+     - 11, 5.5 fF, 22.4 ps, 426 ps
+     - 24 (13), 12.0 fF, 41.5 ps, 437 ps
+   * - ``clkbuf_leaf_24_clk``
+     - 11, 5.1 fF, 21.5 ps, 410 ps
+     - 24 (13), 11.3 fF, 39.2 ps, 422 ps
+   * - ``clkbuf_leaf_155_clk``
+     - 9, 4.6 fF, 19.6 ps, 425 ps
+     - 22 (13), 10.8 fF, 37.9 ps, 435 ps
+   * - ``clkbuf_leaf_38_clk``
+     - 7, 3.6 fF, 17.3 ps, 410 ps
+     - 20 (13), 11.0 fF, 37.8 ps, 424 ps
+   * - ``clkbuf_leaf_57_clk``
+     - 7, 3.6 fF, 17.4 ps, 412 ps
+     - 20 (13), 10.7 fF, 37.6 ps, 424 ps
+   * - ``clkbuf_leaf_53_clk``
+     - 7, 3.4 fF, 16.8 ps, 406 ps
+     - 20 (13), 9.9 fF, 36.5 ps, 419 ps
+   * - ``clkbuf_leaf_45_clk``
+     - 12, 6.0 fF, 16.8 ps, 410 ps
+     - 24 (12), 11.9 fF, 25.2 ps, 417 ps
+   * - ``clkbuf_leaf_46_clk``
+     - 12, 5.7 fF, 15.7 ps, 410 ps
+     - 13 (1), 6.5 fF, 16.9 ps, 412 ps
+
+The other 186 leaves are unchanged: their worst slew is 24.4 ps and their
+latency spans 62 to 429 ps (the short end is the register port's tree) in
+both releases. So the release's worst slew (40.4 ps by the sign-off command,
+42.4 ps here) and the rise in skew (32.7 to 41.1 ps at SS) come from the
+first seven leaves, which doubled their load and arrive 8 to 13 ps later than
+before, up to 8 ps past the latest leaf of the release.
+
+A leaf buffer of the tree's own kind (BUFx4) beside each of the eight relay
+groups, fed from the net that feeds the nearest leaf and driving that
+group's 13 registers, would have:
+
+* cost eight cells, eight clock nets about as long as a group's spread
+  beside its relay (Cells added, above), one more load on each of the nets
+  that feed the chosen leaves, and the buffers' own switching, a few uW by
+  an estimate of 2 fF a buffer at 0.63 V and 995 MHz (not run);
+* moved 104 clock pins to the new nets, which the ``[frozen]`` table would
+  have had to list beside the registers (``clkbuf_row_tag*``), and changed
+  nine start nets of the tree;
+* left each of the nine leaves at its release 1.0.1 load, slew and latency,
+  and given each new leaf the load of the tree's 12 to 13-sink leaves
+  (about 6 fF, 24 ps of slew, 427 to 429 ps of latency at TT). The worst
+  clock slew would then be the release's 24.4 ps at TT here (23.4 ps by the
+  sign-off command) and the latest leaf the release's, so the skew would
+  return to about the release's 32.7 ps at SS;
+* changed the new registers' own timing by a few ps: their hold at the
+  relay (+9.15 ps) would move with their leaf's latency, by at most the 8 to
+  13 ps that the loaded leaves lost, and setup from them has +80 ps.
+
+Release 1.1 stays as it is: both figures pass the clocks check (60 ps slew
+at TT) and its timing, and the ECO's goal was to move nothing of the tree.
+The 1.1 GHz grade builds its tree from synthesis, with the registers among
+the tree's sinks from the start (``grade-1100-closure-1``).
+
 Frozen check and goals
 ----------------------
 
