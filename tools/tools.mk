@@ -5,3 +5,5 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit
 EQUIVALENCE_RUN = eqcheck --config
 REFERENCE_RUN = gatesyn ref
 SIMULATION_RUN = poppy sim
+# the synthesizer's summary line of a run: cells, registers, area and the clock's margin
+SYNTHESIS_SUMMARY = grep -h "FLOW-040"
