@@ -60,7 +60,7 @@ $(PARTITION)/synth/synth.v: $(PARTITION)/synth.inputs
 	SYNTH_TOP=cabac_partition SYNTH_FILES=rtl/cabac_partition.f SYNTH_SDC=$(PARTITION_FUNC_SDC) \
 		SYNTH_OUT=$(dir $@) SYNTH_PARAMETERS="LANES=$(LANES)" \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
-	@grep -h "FLOW-040" $(dir $@)synth.log
+	@$(SYNTHESIS_SUMMARY) $(dir $@)synth.log
 
 # partition: floorplan, grid, scan swap, placement, chains
 PARTITION_LAYOUT = BLOCK=cabac_partition OUT_DIR=$(abspath $(PARTITION)/pnr) THREADS=$(THREADS) \
@@ -142,7 +142,7 @@ $(CLUSTER)/synth/synth.v: $(CLUSTER)/synth.inputs
 	SYNTH_TOP=cabac_cluster SYNTH_FILES=$(CLUSTER_LIST) SYNTH_SDC=$(CLUSTER_FUNC_SDC) \
 		SYNTH_OUT=$(dir $@) SYNTH_LIBS=$(abspath $(VIEWS)/cabac_partition_slow.lib) SYNTH_BLACKBOXES=cabac_partition \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
-	@grep -h "FLOW-040" $(dir $@)synth.log
+	@$(SYNTHESIS_SUMMARY) $(dir $@)synth.log
 
 CLUSTER_LAYOUT = BLOCK=cabac_cluster OUT_DIR=$(abspath $(CLUSTER)/pnr) THREADS=$(THREADS) \
 	SDC=$(abspath $(CLUSTER_FUNC_SDC)) PLACE_DENSITY=0.55 SCAN_CHAINS=17 TOP_LAYER=M7 \

@@ -33,7 +33,7 @@ $(ECO)/synth/synth.v: $(ECO)/synth.inputs
 	SYNTH_TOP=cabac_cluster SYNTH_FILES=$(abspath $(ECO)/src/cabac_cluster.f) SYNTH_SDC=constraints/cabac_cluster.func.sdc \
 		SYNTH_OUT=$(dir $@) SYNTH_LIBS=$(abspath $(VIEWS)/cabac_partition_slow.lib) SYNTH_BLACKBOXES=cabac_partition \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
-	@grep -h "FLOW-040" $(dir $@)synth.log
+	@$(SYNTHESIS_SUMMARY) $(dir $@)synth.log
 
 eco-synth: $(ECO)/synth/synth.v
 
