@@ -6,7 +6,7 @@ the plan before design work, and rows S1 to S5 in the interface and
 microarchitecture chapters; P1 records a change of plan figures that those
 chapters made. Rows F1 to F7 were found in the layouts and checks of the
 second milestone, and F8 to F11 in release 1.0. Rows E1 to E7 are the review
-of the release 1.1 change. The fixes are in the plan, the interface chapter, the flow
+of the release 1.1 change, and G1 to G4 of the 1.1 GHz grade. The fixes are in the plan, the interface chapter, the flow
 and the checks, and the last column names the test or run that covers each
 row.
 
@@ -200,9 +200,11 @@ row.
        ``in_enable`` behind a sender that keeps the credit rule by a
        sequential miter, and the partition's shadow clock gate by the miter
        in two steps with ``scan_en`` at 0. Each control patch comes out as
-       different. ``binarizer_packer`` ``pending_closed`` stays in
-       ``signoff/pending``: it changes only cycle timing, which the interface
-       chapter (Link protocol) leaves free.
+       different. ``binarizer_packer`` ``pending_closed`` changes only cycle
+       timing, which the interface chapter (Link protocol) states is not part
+       of the interface within the throughput and snapshot bounds, so it is
+       no deviation from the interface and its row left ``signoff/pending``
+       in release 1.2; it is neither proved equal nor killed.
      - ``tests/mutants/prove.sh`` (``mutant-proofs-1``); sign-off mutants
        check
    * - F6
@@ -354,6 +356,63 @@ database used placement-estimated wires.
        part of the released interface. The release is named by the
        hand-off's manifest.
      - none
+
+The 1.1 GHz grade (release 1.2)
+-------------------------------
+
+Rows G1 to G4 were found in the grade's build and checks of 2026-12-21
+(``grade-1100-closure-1``). The grade changes no
+RTL and no bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The locked cluster bench's ``registers`` run reads STATUS and, if a
+       partition is still busy, writes CONTROL to start BIST and expects the
+       start refused. The interface (Registers) starts BIST when the idle
+       bits read 1 in the cycle in which the write is performed, and the
+       write is a later transaction of the register port, on its 10 ns
+       clock. At 0.909 ns the partitions finish their traffic in between, so the
+       start is accepted and the run fails ("BIST start in traffic not marked
+       refused", cycle 73,042). The same bench binary passes at 1.005 ns with
+       seeds 1 to 12 and at 0.93 and 0.92 ns, and fails at 0.95 ns; at
+       0.909 ns it fails with seeds 1 and 4 of 1 to 5. The sign-off command's
+       gate simulation and mutant runs of the same test pass.
+     - medium
+     - None: the bench is locked for this job and the design does what the
+       interface states. The item stands in ``tb/pending`` with this cause,
+       so the grade's cluster is not signed off.
+     - sign-off of ``cabac_cluster_1100``, bench check
+   * - G2
+     - The grade's first cluster floorplan placed 1,463 of the 1,764 signal
+       pins elsewhere than release 1.1 (the pin placer's result follows the
+       netlist), which breaks the drop-in.
+     - high
+     - The floorplan copies every signal pin from release 1.1's routed DEF
+       and fails on a pin that either side lacks
+       (``flow/cabac_cluster/release_pins.tcl``).
+     - the ``[frozen]`` check of ``cabac_cluster_1100`` (ports, pins, pin
+       order, outline: 4 of 4)
+   * - G3
+     - The flat timing check failed on eight adders in the grade's partition
+       whose sum drives nothing, which no rule explained.
+     - low
+     - A rule for an unused sum beside the one for an unused carry; each
+       rule still needs the driver to have no load.
+     - ``make flat-timing GRADE=1100`` (0 unexplained)
+   * - G4
+     - The hand-off listed each level's constraints by a wildcard, which would
+       have copied the grade's files into the 995 MHz hand-off.
+     - low
+     - The hand-off names each level's constraint files per grade.
+     - ``make handoff GRADE=1100``
 
 Results
 -------
