@@ -15,6 +15,22 @@ cabac_cluster,setup_slack_ns,0.03824
 cabac_cluster,synth_cells,5910
 cabac_cluster,timed_endpoints,11198
 cabac_cluster,wire_length_um,441581
+cabac_cluster_1100,bench_busy_end_ns,37311
+cabac_cluster_1100,bench_busy_start_ns,3143
+cabac_cluster_1100,bench_pixels_per_kcycle,3158
+cabac_cluster_1100,cell_area_um2,1817.13
+cabac_cluster_1100,core_area_um2,128543
+cabac_cluster_1100,die_area_um2,135210
+cabac_cluster_1100,excepted_endpoints,444
+cabac_cluster_1100,exceptions,10
+cabac_cluster_1100,hold_slack_ns,0.012859
+cabac_cluster_1100,max_delays_ns,10.909
+cabac_cluster_1100,period_ns,0.909
+cabac_cluster_1100,power_mw,365.978
+cabac_cluster_1100,setup_slack_ns,0.025641
+cabac_cluster_1100,synth_cells,6282
+cabac_cluster_1100,timed_endpoints,11614
+cabac_cluster_1100,wire_length_um,445378
 cabac_cluster_eco,bench_busy_end_ns,41203
 cabac_cluster_eco,bench_busy_start_ns,3468
 cabac_cluster_eco,bench_pixels_per_kcycle,3158
