@@ -574,6 +574,125 @@ the ends of scan chains 0 to 15, which now hold 3,423 flops each.
 the SDC per mode and resolved, the latency reports and the IR maps, with
 the partition's release 1.0.1 views beside them.
 
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 adds a speed grade of the cluster, ``cabac_cluster_1100`` with
+``cabac_partition_1100`` inside, for an encoder whose pipeline runs 10%
+faster: the core clock ``clk`` at 0.909 ns (1.1 GHz) in place of 1.005 ns.
+Its function is release 1.1's, row tag registers included. It is built from
+synthesis at both levels (plan, The 1.1 GHz grade), by ``make GRADE=1100``.
+
+For the chip team it drops in for release 1.1: the die (520.56 x 259.74 um),
+the partitions' places and outline (106.272 x 106.380 um), every signal
+pin's name, layer and place, the bumps, the PLL keep-out, the supply straps
+and the 17 scan chains are release 1.1's. The sign-off command's ``[frozen]``
+check holds ports, pins, pin order and outline against release 1.1's routed
+DEF. What differs is in the views: the netlists, the timing views and SPEF,
+the clock latencies, the power and the IR maps. ``reg_clk`` (10 ns), the
+shift mode (10 ns), the cluster's port budgets and the register map are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (995 MHz)
+     - Release 1.2 (1.1 GHz grade)
+     - Run
+   * - setup slack, partition, SS
+     - +41.2 ps at 1.005 ns
+     - +32.3 ps at 0.909 ns
+     - ``signoff-clean-3``; grade: sign-off of ``cabac_partition_1100``
+   * - hold slack, partition, worst corner
+     - +7.2 ps
+     - +8.1 ps
+     - the same
+   * - setup slack, cluster, SS
+     - +36.4 ps
+     - +25.6 ps at 0.909 ns
+     - ``signoff-clean-3``; grade: sign-off of ``cabac_cluster_1100``
+   * - hold slack, cluster, worst corner
+     - +6.3 ps
+     - +12.9 ps
+     - the same
+   * - flat across the hierarchy, SS
+     - setup +56.8 ps, hold +22.6 ps
+     - setup +40.1 ps, hold +29.1 ps
+     - ``signoff-clean-3``; grade: ``make flat-timing GRADE=1100``
+   * - flat across the hierarchy, FF
+     - setup +293.2 ps, hold +6.1 ps
+     - setup +232.0 ps, hold +5.7 ps
+     - the same
+   * - power, partition, as the sign-off command counts it
+     - 40.86 mW
+     - 45.10 mW (goal at most 48)
+     - the same
+   * - power, cluster, as the sign-off command counts it
+     - 331.42 mW
+     - 365.98 mW (goal at most 385)
+     - the same
+   * - static IR drop, partition alone at peak
+     - 0.32%
+     - 0.36% (2.49 mV) against 0.4%
+     - the same
+   * - static IR drop, top alone at peak
+     - 1.57%
+     - 1.73% (12.10 mV) against 2.0%
+     - the same
+   * - static IR drop of both levels at 1.25 times peak, specification's
+       load
+     - VDD 1.133%, VSS 1.200%
+     - VDD 1.220%, VSS 1.321% (P5)
+     - ``signoff-clean-3``; grade: ``make ir-exact GRADE=1100``
+   * - the same, conservative load
+     - VDD 2.430%, VSS 2.110%
+     - VDD 2.696% (P5), VSS 2.305% (P7), against 3.0%
+     - the same
+   * - clock latency at SS, mean at the registers
+     - partition 256 ps, cluster 568 ps
+     - partition 259 ps, cluster 581 ps
+     - the same
+   * - clock skew at SS
+     - partition 19.6 ps, cluster 41.1 ps
+     - partition 15.9 ps, cluster 15.8 ps
+     - the same
+   * - clock slew at TT, worst clock pin
+     - partition 24.3 ps, cluster 40.4 ps
+     - partition 24.2 ps, cluster 19.4 ps
+     - the same
+   * - SLVT share of the logic cells
+     - partition 3.5% placed; top 6.5% of release 1.1's routed layout
+     - partition 4.6% (1,617 of 35,382), top 10.0% (1,078 of 10,756), at
+       placement
+     - ``make floorplan-check GRADE=1100``
+   * - throughput
+     - 396 and 3,158 pixels per 1,000 cycles
+     - 396 and 3,158
+     - sign-off bench runs
+
+The grade's partition is signed off (SIGNOFF PASS, 28 checks). Its cluster
+is not: 28 checks pass, and two items stand in ``signoff/pending`` with one
+cause, which the design review records as G1. The locked cluster bench's
+``registers`` run fails at 0.909 ns on a check that races the partitions'
+end of traffic against a later register write, and the coverage check,
+which runs every bench run, stops at it, so the grade's line coverage is not
+measured. The interface's rule for a BIST start is unchanged, and the design
+follows it.
+
+``make handoff GRADE=1100`` writes the grade's views into
+``build/handoff_1100``, with the same files and manifest as the release's
+hand-off: both levels' GDS, the partition's LEF and Liberty at SS, TT and
+FF, netlists, SPEF, the SDC per mode and resolved, the clock latency reports
+and the IR maps per rail at both loads. The grade's constraint files name
+the period once, in ``cabac_grade_1100.sdc``, which the hand-off copies
+beside them.
+
+To build the grade from a clean checkout: ``make signoff GRADE=1100``
+builds release 1.1's routed cluster first (the grade's frozen reference),
+then both levels of the grade, signs them off and runs the own checks on
+their netlists and layouts.
+
 Estimates
 ---------
 
@@ -585,7 +704,8 @@ Three inputs of the figures above are assumptions rather than results:
   memory clock pins.
 * The memories' power is an assumption. The specification takes each
   memory at 1.5 mW (64x28) or 3 mW (256x32 and the 128x64 register file),
-  accessed every cycle, 12.0 mW a partition. The sign-off command adds that
+  accessed every cycle, 12.0 mW a partition (13.28 mW in the 1.1 GHz
+  grade, scaled with the access rate). The sign-off command adds that
   figure to the memory's own Liberty power (16.7 mW a partition in the
   workload run), so its power and IR figures count the memories twice and
   lie above the specification's peak: 40.9 mW a partition, where the
