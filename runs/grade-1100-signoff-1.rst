@@ -137,3 +137,17 @@ added, ``make GRADE=1100 flat-timing floorplan-check ir-grid equiv``:
        (14.52 mV, P7 at its outgoing snapshot memory), against 3.0%
    * - equivalence of the placed partition with the RTL
      - equivalent, ``scan_en`` at 0
+
+Hand-off
+--------
+
+``make handoff GRADE=1100`` on the same build wrote 49 files (266.6 MB) into
+``build/handoff_1100`` with their manifest: both levels' GDS (the cluster's
+with eight placements of the partition's layout), the partition's LEF and
+Liberty at SS, TT and FF, both netlists and SPEF, the grade's constraint
+files per level with the file that holds the period, the resolved SDC and
+the clock latency report per level, mode and corner, and the exact IR
+tables and maps per rail at both loads.
+
+.. image:: cluster_1100_final.png
+   :alt: The grade's routed cluster, M4 to M7

@@ -363,3 +363,57 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 128,543 core
+   * - `grade-1100-closure-1 <grade-1100-closure-1.rst>`_
+     - partition, 1.1 GHz grade
+     - release 1.0.1's layout timed at 0.909 ns
+     - -57.4
+     - -2,822
+     - +22.6
+     -
+     - not run
+     - 10,851 core
+   * - `grade-1100-closure-1 <grade-1100-closure-1.rst>`_
+     - cluster flat, 1.1 GHz grade
+     - release 1.1's layout timed at 0.909 ns
+     - -39.2
+     - -4,129
+     - +22.6
+     -
+     - not run
+     - 128,543 core
+   * - `grade-1100-closure-1 <grade-1100-closure-1.rst>`_
+     - partition, 1.1 GHz grade
+     - placement, tree, routing, ECO stage at 0.909 ns
+     - +40.5, +2.4, +27.7, +31.7
+     - 0
+     - +8.8
+     - 0.099
+     - 0 router violations
+     - 10,851 core
+   * - `grade-1100-closure-1 <grade-1100-closure-1.rst>`_
+     - cluster, 1.1 GHz grade
+     - placement, tree, routing, ECO stage at 0.909 ns
+     - -66.1, -3.7, +6.8, +37.4
+     - -778 at placement, then 0
+     - +13.3
+     - 0.099
+     - 0 router violations
+     - 128,543 core
+   * - `grade-1100-signoff-1 <grade-1100-signoff-1.rst>`_
+     - partition, 1.1 GHz grade
+     - sign-off, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +8.1
+     -
+     - 0 beyond stock
+     - 10,851 core
+   * - `grade-1100-signoff-1 <grade-1100-signoff-1.rst>`_
+     - cluster, 1.1 GHz grade
+     - sign-off, 28 passed, bench and coverage failed (G1)
+     - +25.6
+     - 0
+     - +12.9
+     -
+     - 0 beyond stock
+     - 128,543 core
