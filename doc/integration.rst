@@ -722,5 +722,10 @@ its default draw and four further draws (seeds 1 to 4) of each level, with
 no marker beyond the rules that stock blocks break, the union read 90 of
 the partition's 121 windows (74.4% of its die) and 729 of the release 1.0.1
 cluster's 1,378 (52.9%); the release 1.1 cluster was read by its default
-draw of 276 windows only (``drc-draws-1``, ``signoff-clean-3``). The rest of
+draw of 276 windows only (``drc-draws-1``, ``signoff-clean-3``). In release
+1.2 the grade's partition was read over its default draw and twelve more
+(104 of 121 windows, 86.0% of its die; the 17 unread lie on its edges over
+the memories) and the grade's cluster over its default draw (276 of 1,378,
+20.0%); 184 windows of release 1.1's cluster hold what its ECO changed, and
+how many of them a draw read is not counted (``drc-draws-2``). The rest of
 each GDS that is handed over has not been read by any DRC run.
