@@ -151,3 +151,14 @@ tables and maps per rail at both loads.
 
 .. image:: cluster_1100_final.png
    :alt: The grade's routed cluster, M4 to M7
+
+Rebuild from a fresh clone
+--------------------------
+
+``make BUILD=<empty folder> GRADE=1100 THREADS=6 gds views`` in a fresh
+clone of commit 06fe9b6 rebuilt the grade's partition from synthesis to GDS
+with the same ECO-stage figures (520 cells added, setup +31.7 ps, hold
++8.8 ps), the same three timing views, byte for byte, and the same GDS
+checksum as the build above,
+``bffe85328828ea8d55bcf096e1df5af0``. The grade's cluster, which needs
+release 1.1's routed cluster first, was not rebuilt so.
