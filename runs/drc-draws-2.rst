@@ -12,7 +12,7 @@ Release 1.1's ECO
 -----------------
 
 ``checks/eco_windows.py`` compared release 1.0.1's routed DEF with the
-ECO's (this session's build of commit f30e465, with the GDS checksums of
+ECO's (the build of 2026-12-21 from commit f30e465, with the GDS checksums of
 ``signoff-clean-3``):
 
 .. code-block:: text

@@ -112,7 +112,7 @@ A leaf buffer beside each relay group
 Release 1.1 hung its 104 registers on the nearest leaves of the released
 tree. ``checks/clock_leaves.tcl`` read both routed clusters at TT in OpenSTA
 with their extracted SPEF and the partitions' typical views (2026-12-21,
-databases of this session's build of commit f30e465, with the GDS checksums
+databases of the build of 2026-12-21 from commit f30e465, with the GDS checksums
 of ``signoff-clean-3``). Of the tree's 195 leaves, these nine took the
 registers; their sinks, load, worst slew at a sink and latency:
 

@@ -19,7 +19,7 @@ read release 1.0.1's routed partition alone against
 ``constraints/cabac_partition_1100.func.sdc``, and release 1.1's routed
 cluster flat, with every partition's SPEF under its instance, against
 ``constraints/cabac_cluster_1100.func.sdc``. The released layouts were
-rebuilt by make in this session from commit f30e465, with the GDS checksums
+rebuilt by make on 2026-12-21 from commit f30e465, with the GDS checksums
 of ``signoff-clean-3``.
 
 .. list-table::
