@@ -26,8 +26,11 @@ other runs.
        kcycle, 99.2% of lines, 90.0% of mutants, clock skew 32.7 ps and slew
        23.4 ps; every figure equal to ``signoff-clean-3``
    * - ``cabac_cluster_eco`` (release 1.1)
-     - not finished at the landing point
-     - started at 15:53 with ``-j 4``; by 17:42 it had passed 27 checks (lock to mutants, the frozen table among them) with no failure, and its DRC had read about 220 of its 276 windows. The run was still going when the release was landed, so it has no verdict here.
+     - SIGNOFF PASS, 31 checks, release bars (with its ``[frozen]`` table and
+       goals)
+     - setup +36.4 ps, hold +6.3 ps, 331.42 mW, 3,158 pixels per kcycle;
+       every figure equal to ``signoff-clean-3``. The run took 2 h 21 min
+       with ``-j 4`` beside other runs, most of it in DRC.
    * - ``cabac_partition_1100`` (the grade)
      - SIGNOFF PASS, 29 checks, release bars
      - setup +32.3 ps, hold +8.1 ps, 45.10 mW, IR 0.36%, 396 pixels per kcycle, 99.6% of lines, 96.7% of mutants; every figure equal to its run in ``grade-1100-signoff-1``, and its record check passes against ``runs/signoff.csv``
@@ -45,6 +48,8 @@ Excerpts:
                      frozen, antenna, rebuilt, levels, faults
    cabac_cluster     SIGNOFF PASS cabac_cluster: 30 passed; not applicable:
                      frozen, antenna, rebuilt, faults
+   cabac_cluster_eco SIGNOFF PASS cabac_cluster_eco: 31 passed; not
+                     applicable: antenna, rebuilt, faults
    cabac_partition_1100
                      SIGNOFF PASS cabac_partition_1100: 29 passed; not
                      applicable: frozen, antenna, rebuilt, levels, faults

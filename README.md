@@ -53,8 +53,8 @@ checksums of the run of record, `make -k signoff THREADS=6` of commit
 Under the release bars (`--release`, nothing open; `runs/release-runs-1.rst`)
 the partition and the release 1.0.1 cluster end in SIGNOFF PASS with the
 figures of `signoff-clean-3`, and the grade's partition in SIGNOFF PASS;
-the release 1.1 cluster's run had passed 27 checks with its DRC still
-running when this was landed, so it has no verdict. The grade's cluster
+the release 1.1 cluster in SIGNOFF PASS (31 checks) with the figures of
+`signoff-clean-3`. The grade's cluster
 was not run so, since its open items fail it.
 A fresh clone of commit 06fe9b6 with an empty build folder rebuilt the
 grade's partition to the same GDS checksum as the grade's build (bffe8532);
@@ -66,8 +66,7 @@ Open:
   signoff` and `make -k signoff GRADE=1100` from a fresh clone of the
   release commit were not run.
 * The grade's cluster is not signed off (G1, above).
-* Release runs: release 1.1's cluster has no verdict under the release bars
-  (its run had not ended), and the grade's cluster was not run under them.
+* Release runs: the grade's cluster was not run under the release bars.
 * DRC reads the union of the sign-off command's draws, not the whole die.
   The grade's partition: 104 of its 121 windows over thirteen draws, the
   17 unread on the die's edges over the memories, so the aim of reading
