@@ -723,6 +723,33 @@ a beat taken in the cycles around the request, ignores the start. Its
 ``bist_done`` stays 0 while the other partitions run the test, and bit 16
 stays 0.
 
+The cycle in which a write is performed lies some ``clk`` cycles after
+``reg_req`` rises, behind the handshake's synchronizers, and is not visible
+at the ports. A start request whose write can meet the end of traffic
+therefore has a free outcome. With no beat offered on any input link from
+the request until the outcome is read, exactly one of these holds:
+
+.. list-table:: Outcome of a start request at the end of traffic
+   :header-rows: 1
+
+   * - Outcome
+     - What the host sees
+   * - refused
+     - STATUS bit 16 reads 1, every ``bist_done`` stays 0, and the traffic
+       held in the partitions is coded and sent as if no request had been
+       made
+   * - accepted
+     - STATUS bit 16 reads 0, all eight partitions run the test to
+       ``bist_done`` 1, and BIST_FAIL_LOW and BIST_FAIL_HIGH read 0 on
+       fault-free macros
+
+Any mixture is a fault, for example bit 16 set while a ``bist_done`` rises,
+or bit 16 clear with fewer than eight partitions done. A host that needs one
+outcome fixes the state across the write. It keeps a partition busy, for
+example by holding back the last word of a row, to have the start refused,
+and it waits for STATUS to show all eight idle with no traffic outstanding
+to have it accepted.
+
 Row tag registers
 ~~~~~~~~~~~~~~~~~
 
