@@ -107,3 +107,12 @@ reason = "the read data is held by the core until the synchronized acknowledge l
 scheme = "qualified"
 from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
 reason = "address, data and direction are held by the register side while the request crosses; the core loads them only after the synchronized request"
+
+# the registers run against the BIST start rule of the interface (Registers)
+[[fault]]
+patch = "tests/faults/start_accepted_busy.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/start_refused_idle.patch"
+fails = "bench:run/test=registers"
