@@ -344,8 +344,9 @@ ci: bench-cluster bench-partition place equiv floorplan-check-partition early xc
 
 # every level from synthesis to GDS through the ECO stage, and the release 1.1 ECO on the
 # routed cluster, then the sign-off command on each level with its figures recorded, and the
-# project's own checks on the final netlists and layouts; outside CI
-SIGNOFF_FLAGS ?= --record
+# project's own checks on the final netlists and layouts; outside CI. RELEASE=1 applies
+# the release bars to every configuration, and the sign-off command then records nothing
+SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v \
 	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
 signoff-partition: gds views
