@@ -362,7 +362,7 @@ The 1.1 GHz grade (release 1.2)
 
 Rows G1 to G4 were found in the grade's build and checks of 2026-12-21
 (``grade-1100-closure-1``). The grade changes no
-RTL and no bench.
+RTL. G1 was corrected in the cluster bench for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -374,22 +374,34 @@ RTL and no bench.
      - Fix, or reason for none
      - Covered by
    * - G1
-     - The locked cluster bench's ``registers`` run reads STATUS and, if a
-       partition is still busy, writes CONTROL to start BIST and expects the
-       start refused. The interface (Registers) starts BIST when the idle
-       bits read 1 in the cycle in which the write is performed, and the
-       write is a later transaction of the register port, on its 10 ns
-       clock. At 0.909 ns the partitions finish their traffic in between, so the
-       start is accepted and the run fails ("BIST start in traffic not marked
-       refused", cycle 73,042). The same bench binary passes at 1.005 ns with
-       seeds 1 to 12 and at 0.93 and 0.92 ns, and fails at 0.95 ns; at
-       0.909 ns it fails with seeds 1 and 4 of 1 to 5. The sign-off command's
-       gate simulation and mutant runs of the same test pass.
+     - The cluster bench's ``registers`` run read STATUS and, if a partition
+       was still busy, wrote CONTROL to start BIST and expected the start
+       refused. The interface (Registers) starts BIST when the idle bits read
+       1 in the cycle in which the write is performed, and the write is a
+       later transaction of the register port, on its 10 ns clock, so the
+       partitions could finish their traffic in between and the start was
+       accepted ("BIST start in traffic not marked refused"). With the
+       bench's own seed (``+seed``), release 1.1's bench fails so at
+       1.005 ns with seed 4 and at 0.909 ns with seeds 1, 4 and 9 of 1 to 12.
+       An earlier reading gave 1.005 ns as passing with seeds 1 to 12; it
+       did not vary that seed.
      - medium
-     - None: the bench is locked for this job and the design does what the
-       interface states. The item stands in ``tb/pending`` with this cause,
-       so the grade's cluster is not signed off.
-     - sign-off of ``cabac_cluster_1100``, bench check
+     - The bench is corrected in ``run_registers`` alone (the one change to
+       ``tb/`` against tag release-1.1). The refused start now holds
+       partition 3 short of its row's last word across the CONTROL write,
+       asserts that partition 3 reads busy and that bit 16 is set, and after
+       the traffic that STATUS reads 0x000100FF. The start that can meet
+       the end of traffic stays in as a task of its own,
+       ``start_at_end_of_traffic``, with a random wait of up to 400 cycles
+       after the links drain. It passes on either outcome that the
+       interface allows (Outcome of a start request at the end of traffic)
+       and fails on a mixture. ``eco/row_tags.patch`` gained only new bench
+       hunks, since its hunk after the ERROR check no longer applied.
+     - ``cabac_cluster_tb +test=registers`` at 1.005, 0.95, 0.93 and
+       0.909 ns with seeds 1 to 12, on RTL and on the grade's final
+       netlist; the ``[[fault]]`` entries ``start_accepted_busy`` and
+       ``start_refused_idle`` of the three cluster configurations
+       (``bench-registers-1``, ``release-1.2-runs``)
    * - G2
      - The grade's first cluster floorplan placed 1,463 of the 1,764 signal
        pins elsewhere than release 1.1 (the pin placer's result follows the

@@ -417,3 +417,12 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 128,543 core
+   * - `bench-registers-1 <bench-registers-1.rst>`_
+     - cluster
+     - bench
+     - not timed
+     -
+     -
+     -
+     -
+     -
