@@ -426,3 +426,12 @@ violations stand in the DRC column until a deck has run.
      -
      -
      -
+   * - `drc-draws-3 <drc-draws-3.rst>`_
+     - clusters, grade and ECO
+     - DRC draws, seed 1
+     -
+     -
+     -
+     -
+     - 0 beyond stock
+     -
