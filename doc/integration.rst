@@ -15,7 +15,8 @@ commit 50c5cf4 (``signoff-clean-1``), and the latency reports from
 ``make handoff`` on that build (``release-1.0``). The clean runs of release 1.0.1
 (``signoff-clean-2``, and ``signoff-clean-3`` of commit 7b50f47 in one
 call of ``make signoff``) built the same databases again and gave the same
-sign-off figures.
+sign-off figures, as did the runs of record of release 1.2
+(``release-1.2-runs``, commit 0cd47f9), under the release bars.
 
 Views
 -----
@@ -485,6 +486,11 @@ controlled through the register port.
 5. Assert ``rst_n`` to return to function, because the test has overwritten
    the memories.
 
+Step 1 matters. A start written while the last traffic drains can be
+refused or accepted, since the cycle in which the write lands is not visible
+at the port (interface chapter, Registers). Read bit 16 after the write to
+learn which, or wait until STATUS shows all eight partitions idle first.
+
 .. list-table:: Fail bits
    :header-rows: 1
 
@@ -671,14 +677,12 @@ unchanged.
      - 396 and 3,158
      - sign-off bench runs
 
-The grade's partition is signed off (SIGNOFF PASS, 28 checks). Its cluster
-is not: 28 checks pass, and two items stand in ``signoff/pending`` with one
-cause, which the design review records as G1. The locked cluster bench's
-``registers`` run fails at 0.909 ns on a check that races the partitions'
-end of traffic against a later register write, and the coverage check,
-which runs every bench run, stops at it, so the grade's line coverage is not
-measured. The interface's rule for a BIST start is unchanged, and the design
-follows it.
+Both levels of the grade are signed off under the release bars, in the
+run of record of release 1.2 (``release-1.2-runs``): the partition with 29
+checks and the cluster with 32, its ``[frozen]`` pins and outline, its
+power goal and its two planted faults of the BIST start rule among them.
+The cluster bench's ``registers`` run, which failed at 0.909 ns on a race
+of its own, was corrected for every release (design review, G1).
 
 ``make handoff GRADE=1100`` writes the grade's views into
 ``build/handoff_1100``, with the same files and manifest as the release's
@@ -725,7 +729,10 @@ cluster's 1,378 (52.9%); the release 1.1 cluster was read by its default
 draw of 276 windows only (``drc-draws-1``, ``signoff-clean-3``). In release
 1.2 the grade's partition was read over its default draw and twelve more
 (104 of 121 windows, 86.0% of its die; the 17 unread lie on its edges over
-the memories) and the grade's cluster over its default draw (276 of 1,378,
-20.0%); 184 windows of release 1.1's cluster hold what its ECO changed, and
-how many of them a draw read is not counted (``drc-draws-2``). The rest of
-each GDS that is handed over has not been read by any DRC run.
+the memories, and the command's choice of windows adds none for further
+seeds, ``drc-draws-2``). The grade's cluster and release 1.1's cluster were
+each read over their default draw and seed 1: 435 and 426 of 1,378 windows
+(31.6% and 30.9%). Of the 184 windows that hold what the ECO changed, those
+two draws read 123 (66.8%). Seeds 2 to 4 of both were not run
+(``drc-draws-3``). The rest of each GDS that is handed over has not been
+read by any DRC run.

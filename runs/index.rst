@@ -435,3 +435,12 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      -
+   * - `release-1.2-runs <release-1.2-runs.rst>`_
+     - all five configurations, fresh clones of 0cd47f9
+     - sign-off under the release bars, SIGNOFF PASS on each
+     - +25.6 (grade's cluster)
+     - 0
+     - +6.3 (release 1.1's cluster)
+     -
+     - 0 beyond stock
+     - as the configurations' earlier runs
