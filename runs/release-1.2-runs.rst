@@ -32,7 +32,7 @@ variable.
    * - ``make signoff-cluster-eco RELEASE=1 THREADS=4`` in the same clone,
        then ``make eco-ir``
      - 21:47:05 to 23:50:32, 7,407 s (2 h 3 min), then ``make eco-ir`` from 23:50:45
-     - 0, and the exact IR run still running when this record was written
+     - 0 and 0 (``make eco-ir`` ended at 00:22:45, 1,920 s)
      - ``cabac_cluster_eco`` SIGNOFF PASS, 32 checks, with its ``[frozen]``
        table and goals
 
@@ -259,5 +259,9 @@ FF +293.2 / +6.1 ps), floorplan checks (20, 36 and 36 passed), grid-only IR
 VDD 1.040%, VSS 1.021%, equivalence, the row tag registers on release 1.1's
 netlist, and exact IR of release 1.0.1 at 1.25 times peak: VDD 1.133%, VSS
 1.200% (specification's load), VDD 2.429%, VSS 2.109% (conservative load).
-The ECO's exact IR run (``make eco-ir``) had not ended when this record was written. ``make handoff`` in the same clone wrote 47 files (272.0 MB),
+The ECO's exact IR run (``make eco-ir``, after its sign-off) passed at
+1.25 times peak: VDD 1.133%, VSS 1.200% (specification's load) and VDD
+2.430%, VSS 2.110% (conservative load), the figures of ``signoff-clean-3``.
+``make handoff-eco`` then wrote 47 files (277.9 MB), commit 0cd47f9, tree
+clean. ``make handoff`` in the same clone wrote 47 files (272.0 MB),
 commit 0cd47f9, tree clean.
