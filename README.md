@@ -79,8 +79,20 @@ Open:
 * The figures that rest on the memories' typical-only views, their assumed
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
-* A CONTROL write that waits through the core reset starts no BIST (design
-  review, F11).
+* Six faults of the partition and the cluster are known and not yet
+  mended, and no bench run tests them:
+  * overlapping pricing candidates hold the shadow retake, so coding stops
+    for as long as they last;
+  * `sts_idle` reads 1 while a row is open before its first bin, so a BIST
+    start is accepted and the row is lost;
+  * a first beat held in the pricing ingress is priced against a copy
+    retaken after it was accepted;
+  * a CONTROL write that waits through the core reset clears STATUS bit 16
+    and starts no BIST (design review, F11);
+  * after a short core reset, `reg_ack` can fall and rise again for the
+    same access;
+  * a link port can still take or give a beat at the edge at which the
+    core reset resets the logic behind it.
 
 ## Building
 
