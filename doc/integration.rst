@@ -418,7 +418,8 @@ clock.
      - Resets the partitions, the relay, the merger, the BIST control and
        every register. A partition's ``rst_n`` follows the pin after three
        ``clk`` cycles. Output links read ``valid`` 0 and input links
-       ``ready`` 0 until the first cycle after the reset ends. A register
+       ``ready`` 0 during the reset, and no beat is transferred at the first
+       five rising edges of ``clk`` at which ``rst_n`` reads 1. A register
        access that waits for the core is performed and acknowledged after
        the reset ends.
    * - ``reg_rst_n``

@@ -13,9 +13,10 @@ Every data link is a valid/ready link. A beat is transferred at a rising edge
 of the link's clock where both ``valid`` and ``ready`` are 1. A sender that has
 raised ``valid`` holds ``valid`` and the data unchanged until the beat is
 transferred. A receiver may raise and lower ``ready`` at any time. No link
-accepts a beat while the logic behind it is in reset: ``ready`` reads 0 during
-reset and in the first cycle after the reset ends, and ``valid`` reads 0 during
-reset.
+accepts a beat while the logic behind it is in reset: ``ready`` and ``valid``
+read 0 during reset. At the partition no beat is transferred at the first two
+rising edges of ``clk`` at which ``rst_n`` reads 1, and one can be transferred
+from the third.
 
 The interface fixes which beats cross each link and in which order, not the
 cycles in which they cross. A design that moves the same beats in the same
@@ -126,8 +127,8 @@ word, the syntax element words of the CTU in the order of the HEVC standard's
 slice segment data syntax (ITU-T H.265, clause 7.3.8), and a CTU_END word.
 ``syn_data[63:58]`` is the word kind. Fields not listed are 0. The slice
 starts at the first CTU of a row. The tool set is fixed: 64x64 CTUs, 8x8
-minimum CU, 4x4 to 32x32 TUs, 4:2:0, 8-bit samples, sign data hiding,
-transform skip and transquant bypass disabled, SAO allowed.
+minimum CU, 4x4 to 32x32 TUs, 4:2:0, 8-bit samples, SAO allowed; sign data
+hiding, transform skip and transquant bypass disabled, so every sign is coded.
 
 .. list-table:: Row and CTU words
    :header-rows: 1
@@ -152,12 +153,13 @@ transform skip and transquant bypass disabled, SAO allowed.
      - [57] ``end_of_slice_segment_flag``, [56] last CTU of the row
 
 A row's flags: init means that the contexts are initialized from the tables
-with the row's QP and type. Sync means that the partition waits for the
-snapshot of the row above and loads it. Exactly one of init and sync is 1.
-Send means that the partition takes a snapshot after CTU 1 of this row
-completes and sends it to the next partition. The row pipeline sets send only
-when the next row continues the slice and the picture is at least two CTUs
-wide.
+with the row's QP and type. A context without an initValue for the row's type
+takes initValue 154 (pStateIdx 0, valMps 1). Sync means that the partition
+waits for the snapshot of the row above and loads it. Exactly one of init and
+sync is 1. Send means that the partition takes a snapshot after CTU 1 of this
+row completes and sends it to the next partition. The row pipeline sets send
+only when the next row continues the slice and the picture is at least two
+CTUs wide.
 
 CTU_END codes ``end_of_slice_segment_flag`` as a terminate bin. When the flag
 is 1 the coder flushes and the substream ends. When the flag is 0 and bit 56 is
@@ -480,7 +482,7 @@ already accepted finish against the old copy, and the retake waits for them.
      - CTU column of that copy: the column of the CTU_START that retook it,
        2 for the retake after CTU 1 of a send row, 255 before the first retake
    * - [23:0]
-     - total cost in 1/256 bit
+     - total cost in 1/256 bit, modulo 2^24
 
 The shadow copy is retaken at every CTU start and at the snapshot point after
 CTU 1 of a send row. Its contents are undefined until the first retake after
@@ -513,6 +515,9 @@ bytes of the last beat are 0.
    * - 0
      - [18:8]
      - bytes in this block, 1 to 1,024
+   * - 0
+     - [7:0]
+     - 0
    * - 1
      - [31:0]
      - on the last block, the substream's length in bytes after emulation
@@ -543,13 +548,15 @@ read is no stage of its own. A move must end within 54 cycles.
 BIST
 ----
 
-``bist_start`` is accepted only while ``rst_n`` is 1, from the third cycle
-after ``rst_n`` rises, and while ``sts_idle`` is 1. Otherwise it is
-ignored. Once accepted, the partition runs march C- over each of its five
-macros in turn. While it runs, ``syn_ready``, ``rate_req_ready`` and the
-snapshot credit stay 0, and ``sts_idle`` is 0. At the end ``bist_done`` rises
-and stays 1, with ``bist_fail`` set for each macro that failed. Only ``rst_n``
-leaves this state, because the test has overwritten the macros.
+``bist_start`` is ignored at the first two rising edges of ``clk`` at which
+``rst_n`` reads 1, and is accepted from the third while ``sts_idle`` is 1.
+Otherwise it is ignored. Once accepted, the partition runs march C- over each
+of its five macros in turn. While it runs, ``syn_ready``, ``rate_req_ready``
+and the snapshot credit stay 0, and ``sts_idle`` is 0. At the end
+``bist_done`` rises and stays 1, with ``bist_fail`` set for each macro that
+failed. Only ``rst_n`` leaves this state, because the test has overwritten the
+macros. Until then the links stay closed, ``sts_idle`` reads 1 and a further
+``bist_start`` is ignored.
 
 ``bist_fail`` bits: 0 outgoing snapshot macro, 1 incoming snapshot macro, 2
 bin queue, 3 substream buffer half 0, 4 substream buffer half 1.
@@ -614,6 +621,7 @@ Slice data output
 
 The merger takes whole blocks from the partitions in round-robin order,
 starting after the partition last served, and passes each block unbroken.
+After ``rst_n`` the lowest-numbered partition with a block goes first.
 A block is one header beat (``bs_head`` 1) and its data beats, with
 ``bs_last`` 1 on the last data beat. A data beat holds 16 bytes, the first in
 bits [127:120]; unused bytes of the last beat are 0.
@@ -687,7 +695,8 @@ register lives in the ``clk`` domain, so every access crosses into it.
    * - 0x07
      - BLOCKS
      - read
-     - count of blocks sent on ``bs_*`` since ``rst_n``, wrapping at 2^32
+     - count of blocks whose last beat has been transferred on ``bs_*`` since
+       ``rst_n``, wrapping at 2^32
    * - 0x08
      - ROW_TAG_01
      - read
@@ -805,7 +814,8 @@ Resets
 
 ``rst_n`` alone resets the core: the partitions, the relay, the merger, the
 BIST control and every register. The output links read ``valid`` 0 and the
-input links ``ready`` 0 until the first cycle after the reset ends. An access
+input links ``ready`` 0 during the reset, and no beat is transferred at the
+first five rising edges of ``clk`` at which ``rst_n`` reads 1. An access
 on the register port that is waiting for the core is not acknowledged during
 the core reset. It is performed in the first cycles after the reset ends,
 then acknowledged. A CONTROL write that waited so is performed in the first
