@@ -35,6 +35,7 @@
     "rtl/cluster/reg_port.sv",
     "rtl/cluster/reset_sync.sv",
     "rtl/cluster/reset_tree.sv",
+    "rtl/cluster/row_tag_reg.sv",
     "rtl/cluster/snap_relay.sv",
     "rtl/cluster/substream_merger.sv"
   ],
@@ -63,6 +64,7 @@
       "tb/cabac_stimulus_pkg.sv",
       "tb/cabac_check_pkg.sv",
       "tb/cabac_link_pkg.sv",
+      "tb/cabac_row_tag_monitor.sv",
       "tb/cabac_cluster_tb.sv"
     ],
     "inc": [],
@@ -77,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=registers",
-      "+test=ring"
+      "+test=ring",
+      "+test=row_tags"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,5 +32,6 @@ rtl/cluster/reg_bank.sv
 rtl/cluster/reg_port.sv
 rtl/cluster/reset_sync.sv
 rtl/cluster/reset_tree.sv
+rtl/cluster/row_tag_reg.sv
 rtl/cluster/snap_relay.sv
 rtl/cluster/substream_merger.sv

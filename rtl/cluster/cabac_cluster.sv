@@ -52,6 +52,8 @@ module cabac_cluster (
   logic [27:0]  snap_in_data [8];
   logic [11:0]  snap_in_row [8];
   logic [7:0]   snap_in_credit;
+  logic [95:0]  row_tag;
+  logic [7:0]   row_seen;
 
   logic [7:0]   bist_start;
   logic [7:0]   bist_done;
@@ -151,6 +153,15 @@ module cabac_cluster (
       .out_row    (snap_in_row[NEXT]),
       .out_credit (snap_in_credit[NEXT])
     );
+
+    row_tag_reg u_row_tag (
+      .clk        (clk),
+      .rst_n      (reset_copy_n[p]),
+      .word_valid (snap_in_valid[NEXT]),
+      .word_row   (snap_in_row[NEXT]),
+      .tag        (row_tag[12*p+11:12*p]),
+      .seen       (row_seen[p])
+    );
   end
 
   // slice data
@@ -203,7 +214,9 @@ module cabac_cluster (
     .fail          (fail),
     .refused       (refused),
     .sts_error     (sts_error),
-    .block_sent    (block_sent)
+    .block_sent    (block_sent),
+    .row_tag       (row_tag),
+    .row_seen      (row_seen)
   );
 
   bist_ctrl u_bist_ctrl (

@@ -12,7 +12,9 @@ module reg_bank (
   input  logic [39:0] fail,
   input  logic        refused,
   input  logic [23:0] sts_error,
-  input  logic        block_sent
+  input  logic        block_sent,
+  input  logic [95:0] row_tag,
+  input  logic [7:0]  row_seen
 );
 
   localparam logic [5:0] ADDR_ID = 6'h00;
@@ -23,6 +25,10 @@ module reg_bank (
   localparam logic [5:0] ADDR_ERROR = 6'h05;
   localparam logic [5:0] ADDR_SCRATCH = 6'h06;
   localparam logic [5:0] ADDR_BLOCKS = 6'h07;
+  localparam logic [5:0] ADDR_ROW_TAG_01 = 6'h08;
+  localparam logic [5:0] ADDR_ROW_TAG_23 = 6'h09;
+  localparam logic [5:0] ADDR_ROW_TAG_45 = 6'h0a;
+  localparam logic [5:0] ADDR_ROW_TAG_67 = 6'h0b;
 
   localparam logic [31:0] ID_VALUE = 32'h4341_4243;
 
@@ -85,6 +91,10 @@ module reg_bank (
       ADDR_ERROR: read_data = {8'd0, error_q};
       ADDR_SCRATCH: read_data = scratch_q;
       ADDR_BLOCKS: read_data = blocks_q;
+      ADDR_ROW_TAG_01: read_data = {row_seen[1], 3'd0, row_tag[23:12], row_seen[0], 3'd0, row_tag[11:0]};
+      ADDR_ROW_TAG_23: read_data = {row_seen[3], 3'd0, row_tag[47:36], row_seen[2], 3'd0, row_tag[35:24]};
+      ADDR_ROW_TAG_45: read_data = {row_seen[5], 3'd0, row_tag[71:60], row_seen[4], 3'd0, row_tag[59:48]};
+      ADDR_ROW_TAG_67: read_data = {row_seen[7], 3'd0, row_tag[95:84], row_seen[6], 3'd0, row_tag[83:72]};
       default: read_data = 32'd0;
     endcase
   end
