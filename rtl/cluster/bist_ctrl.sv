@@ -12,25 +12,22 @@ module bist_ctrl (
   output logic        refused
 );
 
-  logic settled;
   logic all_idle;
 
   assign all_idle = &idle;
 
   // status from the partitions, one register stage along the spine
-  // a partition holds nothing in reset and in the first cycle after it, but
-  // its sts_idle reads 0 until the second, so idle reads 1 until then and a
-  // start that waited through the reset is not refused
+  // idle reads 0 in reset and until the partitions' sts_idle has left its own
+  // reset, so a start request that waited through rst_n is refused before it
+  // can reach a partition that still ignores bist_start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settled <= 1'b0;
-      idle <= 8'hff;
+      idle <= 8'd0;
       done <= 8'd0;
       fail <= 40'd0;
     end
     else begin
-      settled <= 1'b1;
-      idle <= sts_idle | {8{~settled}};
+      idle <= sts_idle;
       done <= bist_done;
       fail <= bist_fail;
     end
