@@ -94,8 +94,8 @@ reason = "the core reset is asynchronous at its pin"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_port_reset_sync.u_sync.q", "u_reset_tree.reset_out_n[8]"]
-reason = "each domain's reset is synchronized into the other, so that a reset of one domain alone clears both halves of the handshake"
+from = ["u_port_reset_sync.u_sync.q"]
+reason = "reg_rst_n is synchronized into clk, so that it alone clears both halves of the handshake. rst_n does not cross into reg_clk, because it only holds back an access waiting for the core, and an acknowledge already given stays until reg_req falls"
 
 [[crossing]]
 scheme = "qualified"

@@ -17,7 +17,6 @@ module reg_port (
 );
 
   logic        port_reset_core_n;
-  logic        core_reset_port_n;
   logic        request_q;
   logic        request_core;
   logic        acknowledge_q;
@@ -28,17 +27,12 @@ module reg_port (
   logic        done;
   logic [31:0] read_data_q;
 
-  // each side sees the other's reset
+  // the port's reset clears the core side too, while the core reset stays in
+  // clk, so it can neither cancel nor repeat an acknowledge
   reset_sync u_port_reset_core (
     .clk         (clk),
     .reset_in_n  (reg_reset_n),
     .reset_out_n (port_reset_core_n)
-  );
-
-  reset_sync u_core_reset_port (
-    .clk         (reg_clk),
-    .reset_in_n  (core_reset_n),
-    .reset_out_n (core_reset_port_n)
   );
 
   // request level to the core, acknowledge level back
@@ -60,7 +54,7 @@ module reg_port (
   // a request held through reg_rst_n was cancelled, so it is not taken up again
   // until reg_req has been seen low during or after the reset
   assign start = reg_req & armed_q & ~request_q & ~acknowledge_port;
-  assign done = request_q & acknowledge_port & core_reset_port_n;
+  assign done = request_q & acknowledge_port;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
@@ -95,17 +89,18 @@ module reg_port (
     end
   end
 
-  // core side: the acknowledge is frozen during the core reset, so an access
+  // core side: the acknowledge cannot rise during the core reset, so an access
   // waiting for the core is performed in the first cycle after it, and one
-  // performed just before it is not performed again
+  // performed just before it is not performed again. It still falls with the
+  // request, so the handshake of an acknowledged access ends during the reset.
   assign access = request_core & ~acknowledge_q;
 
   always_ff @(posedge clk) begin
     if (!port_reset_core_n) begin
       acknowledge_q <= 1'b0;
     end
-    else if (core_reset_n) begin
-      acknowledge_q <= request_core;
+    else begin
+      acknowledge_q <= request_core & (acknowledge_q | core_reset_n);
     end
   end
 
