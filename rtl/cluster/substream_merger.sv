@@ -42,6 +42,7 @@ module substream_merger #(
   logic        block_end;
   logic        full_next;
   logic [31:0] word;
+  logic        valid_q;
 
   logic [31:0] pack_word [4];
   logic [3:0]  slot_q;
@@ -128,8 +129,8 @@ module substream_merger #(
 
   // a full packing register moves out only while the output register is empty,
   // so nothing upstream waits on bs_ready
-  assign move = pack_full_q & ~bs_valid;
-  assign accept = ~pack_full_q | ~bs_valid;
+  assign move = pack_full_q & ~valid_q;
+  assign accept = ~pack_full_q | ~valid_q;
   assign beat_ready = grant_q & {8{active_q & accept}};
   assign take = active_q & select_valid & accept;
   assign block_end = take & select_last;
@@ -195,20 +196,24 @@ module substream_merger #(
   end
 
   // output register
+  // the reset reaches the valid flop one edge after it is asserted, so the pin
+  // is gated by the reset itself and reads 0 in every cycle of the reset
+  assign bs_valid = valid_q & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bs_valid <= 1'b0;
+      valid_q <= 1'b0;
       bs_head <= 1'b0;
       bs_last <= 1'b0;
       block_sent <= 1'b0;
     end
     else begin
-      bs_valid <= move | (bs_valid & ~bs_ready);
+      valid_q <= move | (valid_q & ~bs_ready);
       if (move) begin
         bs_head <= pack_head_q;
         bs_last <= pack_last_q;
       end
-      block_sent <= bs_valid & bs_ready & bs_last;
+      block_sent <= valid_q & bs_ready & bs_last;
     end
   end
 
