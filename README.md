@@ -80,7 +80,10 @@ Open:
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
 * Six faults of the partition and the cluster are known and not yet
-  mended, and no bench run tests them:
+  mended. The cluster bench's runs `+test=reset_edges,ack_in_reset` and
+  `+test=start_in_reset,open_row` test the second and the last three at
+  the cluster and fail until they are mended, as `signoff/pending` lists.
+  The first and the third, both of the pricing link, have no bench run yet:
   * overlapping pricing candidates hold the shadow retake, so coding stops
     for as long as they last;
   * `sts_idle` reads 1 while a row is open before its first bin, so a BIST
