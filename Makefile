@@ -4,15 +4,13 @@ THREADS ?= 8
 LANES ?= 2
 export FLOW_HOME ?= /opt/orfs/flow
 
-# a speed grade: GRADE=1100 builds the 1.1 GHz grade beside the 995 MHz releases; its
-# folders, constraints and configurations carry its name, and its cluster is built from
-# the patched sources of release 1.1
+# a speed grade: GRADE=1100 builds the 1.1 GHz grade beside the 995 MHz release from the
+# same sources; its folders, constraints and configurations carry its name
 GRADE ?=
 grade := $(if $(GRADE),_$(GRADE))
 PARTITION := $(BUILD)/cabac_partition$(grade)
 CLUSTER := $(BUILD)/cabac_cluster$(grade)
 VIEWS := $(PARTITION)/views
-ECO := $(BUILD)/cabac_cluster_eco
 GRADE_SDC := $(if $(GRADE),constraints/cabac_grade_$(GRADE).sdc)
 PARTITION_FUNC_SDC := constraints/cabac_partition$(grade).func.sdc
 CLUSTER_FUNC_SDC := constraints/cabac_cluster$(grade).func.sdc
@@ -27,9 +25,8 @@ include tools/tools.mk
 
 PARTITION_FILES := $(shell cat rtl/cabac_partition.f)
 CLUSTER_FILES := $(shell cat rtl/cabac_cluster.f)
-# the cluster's source list and what its stages see of the sources
-CLUSTER_LIST := $(if $(GRADE),$(ECO)/src/cabac_cluster.f,rtl/cabac_cluster.f)
-CLUSTER_SOURCES := $(if $(GRADE),$(ECO)/src/patched,$(CLUSTER_FILES) rtl/cabac_cluster.f)
+CLUSTER_LIST := rtl/cabac_cluster.f
+CLUSTER_SOURCES := $(CLUSTER_FILES) rtl/cabac_cluster.f
 
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
 	pictures floorplan-check floorplan-check-partition floorplan-check-cluster flat-timing equiv early \
@@ -66,18 +63,20 @@ $(PARTITION)/synth/synth.v: $(PARTITION)/synth.inputs
 PARTITION_LAYOUT = BLOCK=cabac_partition OUT_DIR=$(abspath $(PARTITION)/pnr) THREADS=$(THREADS) \
 	SDC=$(abspath $(PARTITION_FUNC_SDC)) PLACE_DENSITY=0.62 SCAN_CHAINS=8 TOP_LAYER=M6 \
 	$(if $(GRADE),PARTITION_CORE="$(RELEASE_PARTITION_CORE)")
-# a grade keeps the release's partition outline: the core inside the 1.08 um margin of
-# the 106.272 x 106.380 um die
-RELEASE_PARTITION_CORE := 104.112 104.220
-# and release 1.1's cluster pins, name by name, from its routed DEF
-RELEASE_PIN_DEF := $(ECO)/pnr/6_final.def
+# a grade keeps the 995 MHz partition's core, as its floorplan log gives it, and the
+# 995 MHz cluster's pins, name by name, from its routed DEF
+RELEASE_FLOORPLAN_LOG := $(BUILD)/cabac_partition/pnr/2_floorplan.log
+RELEASE_PARTITION_CORE = $(shell sed -n 's/^outline: cells .* core \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' \
+	$(RELEASE_FLOORPLAN_LOG) | tail -1)
+RELEASE_PIN_DEF := $(BUILD)/cabac_cluster/pnr/6_final.def
 
 $(PARTITION)/floorplan.inputs: $(PARTITION)/synth/synth.v $(LAYOUT_SCRIPTS) $(PARTITION_SDC) flow/cabac_partition/floorplan.tcl \
-		flow/cabac_partition/pdn.tcl FORCE
+		flow/cabac_partition/pdn.tcl $(if $(GRADE),$(RELEASE_FLOORPLAN_LOG)) FORCE
 	$(stamp)
 
 $(PARTITION)/pnr/2_floorplan.odb: $(PARTITION)/floorplan.inputs
 	@mkdir -p $(dir $@)
+	$(if $(GRADE),@test -n "$(RELEASE_PARTITION_CORE)" || (echo "no core in $(RELEASE_FLOORPLAN_LOG)"; exit 1))
 	$(PARTITION_LAYOUT) NETLIST=$(abspath $(PARTITION)/synth/synth.v) $(LAYOUT_RUN) flow/floorplan.tcl \
 		> $(dir $@)2_floorplan.log 2>&1 || (tail -20 $(dir $@)2_floorplan.log; exit 1)
 	@grep -h "outline:" $(dir $@)2_floorplan.log
@@ -296,6 +295,25 @@ $(CLUSTER)/synth_early/synth.v: $(CLUSTER_SOURCES) $(CLUSTER_SDC) tools/synth.tc
 		SYNTH_OUT=$(dir $@) SYNTH_BLACKBOXES=cabac_partition \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 
+# the cluster without the row tag registers, from a copy of the sources with their patch
+# taken back; the row tag check must fail on it, and a synthesis netlist is enough for that
+UNTAGGED := $(CLUSTER)/untagged
+$(UNTAGGED)/source.inputs: eco/row_tags.patch $(shell find rtl tb designs -type f) FORCE
+	$(stamp)
+
+$(UNTAGGED)/src/cabac_cluster.f: $(UNTAGGED)/source.inputs
+	rm -rf $(UNTAGGED)/src
+	mkdir -p $(UNTAGGED)/src
+	cp -r rtl tb designs $(UNTAGGED)/src/
+	patch -R -s -p1 -d $(UNTAGGED)/src < eco/row_tags.patch
+	sed 's|^|$(abspath $(UNTAGGED)/src)/|' $(UNTAGGED)/src/rtl/cabac_cluster.f > $@
+
+$(UNTAGGED)/synth/synth.v: $(UNTAGGED)/src/cabac_cluster.f $(CLUSTER_SDC) tools/synth.tcl
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=cabac_cluster SYNTH_FILES=$(abspath $<) SYNTH_SDC=$(CLUSTER_FUNC_SDC) \
+		SYNTH_OUT=$(dir $@) SYNTH_BLACKBOXES=cabac_partition \
+		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+
 # the sign-off command's early checks of both levels: constraints and taps before routing
 early: $(PARTITION)/pnr/3_place.odb $(CLUSTER)/synth_early/synth.v
 	signoff run signoff/cabac_partition$(grade).toml --early $(PARTITION)/pnr/3_place.def \
@@ -317,11 +335,11 @@ bench: bench-partition bench-cluster
 # reads the period from the grade's constraints; the check fails where a committed one is
 # not what the generator writes, and is seen to fail on a description with another period
 GRADES := 1100
-grade-designs: eco-source
-	python3 designs/grade.py $(GRADE) $(ECO)/src designs
-grade-designs-check: eco-source
+grade-designs:
+	python3 designs/grade.py $(GRADE) designs
+grade-designs-check:
 	@mkdir -p $(BUILD)/grade_designs
-	python3 designs/grade.py $(GRADE) $(ECO)/src $(BUILD)/grade_designs
+	python3 designs/grade.py $(GRADE) $(BUILD)/grade_designs
 	set -e; for level in cabac_partition cabac_cluster; do \
 		cmp designs/$${level}_$(GRADE).json $(BUILD)/grade_designs/$${level}_$(GRADE).json \
 		|| (echo "designs/$${level}_$(GRADE).json is not what designs/grade.py writes"; exit 1); \
@@ -342,10 +360,10 @@ grades-function:
 ci: bench-cluster bench-partition place equiv floorplan-check-partition early xcheck-partition xcheck-cluster \
 	grades-function
 
-# every level from synthesis to GDS through the ECO stage, and the release 1.1 ECO on the
-# routed cluster, then the sign-off command on each level with its figures recorded, and the
-# project's own checks on the final netlists and layouts; outside CI. RELEASE=1 applies
-# the release bars to every configuration, and the sign-off command then records nothing
+# every level from synthesis to GDS through the ECO stage, then the sign-off command on each
+# level with its figures recorded, and the project's own checks on the final netlists and
+# layouts; outside CI. RELEASE=1 applies the release bars to every configuration, and the
+# sign-off command then records nothing
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v \
 	CLUSTER_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v
@@ -360,12 +378,11 @@ GRADE_CHECKS = $(if $(GRADE),CHECKS=$(BUILD)/checks$(grade) LATENCY=$(BUILD)/lat
 	PARTITION_PLACE_LOG=$(PARTITION)/pnr/3_place.log CLUSTER_PLACE_LOG=$(CLUSTER)/pnr/3_place.log \
 	BIST_CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v BIST_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v \
 	LATENCY_CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v LATENCY_PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v)
-GRADE_CLUSTER_RTL = $(if $(GRADE),CHECK_CLUSTER_RTL="$$(tr '\n' ' ' < $(ECO)/src/cabac_cluster.f)")
 own-checks: own-checks-layout ir-exact
-own-checks-layout: gds views cluster-gds
-	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist $(FINAL_NETLISTS) $(GRADE_CHECKS) \
-		$(if $(GRADE),row-tags-netlist ROW_TAG_CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v)
-	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid equiv $(GRADE_CHECKS) $(GRADE_CLUSTER_RTL)
+own-checks-layout: gds views cluster-gds $(UNTAGGED)/synth/synth.v
+	$(MAKE) scan-check-partition scan-check-cluster bist-check-cluster latency-netlist row-tags-netlist $(FINAL_NETLISTS) \
+		ROW_TAG_CLUSTER_NETLIST=$(CLUSTER)/pnr/6_final.v ROW_TAG_BAD_NETLIST=$(UNTAGGED)/synth/synth.v $(GRADE_CHECKS)
+	$(MAKE) xcheck-partition xcheck-cluster flat-timing floorplan-check ir-grid equiv $(GRADE_CHECKS)
 
 # the proofs of the mutant survivors
 PROOF_THREADS ?= 3
@@ -378,18 +395,18 @@ mutant-proofs:
 SIGNOFF_JOBS ?= 2
 ifeq ($(GRADE),)
 signoff:
-	$(MAKE) gds views cluster-gds eco-gds eco-synth eco-design
+	$(MAKE) gds views cluster-gds
 	status=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-partition mutant-proofs || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-cluster signoff-cluster-eco || status=1; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) own-checks own-checks-eco || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-cluster || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) own-checks || status=1; \
 	exit $$status
 else
-# a grade: release 1.1's routed cluster first, the frozen start of the grade's cluster, then
-# the grade's levels; the layout checks go beside the partition's sign-off, and the exact
-# IR run follows the cluster's, whose power table it reads
+# a grade: the 995 MHz cluster routed first, the frozen start of the grade's cluster and the
+# source of its partition's core, then the grade's levels; the layout checks go beside the
+# partition's sign-off, and the exact IR run follows the cluster's, whose power table it reads
 signoff:
-	$(MAKE) GRADE= eco-route eco-source
+	$(MAKE) GRADE= cluster-eco
 	$(MAKE) gds views cluster-gds
 	status=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-partition own-checks-layout || status=1; \
@@ -397,5 +414,3 @@ signoff:
 	$(MAKE) -k ir-exact || status=1; \
 	exit $$status
 endif
-
--include mk/eco.mk

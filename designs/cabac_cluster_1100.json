@@ -1,43 +1,43 @@
 {
   "top": "cabac_cluster",
   "files": [
-    "build/cabac_cluster_eco/src/rtl/common/cabac_pkg.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/binarizer_pkg.sv",
-    "build/cabac_cluster_eco/src/rtl/common/clock_gate.sv",
-    "build/cabac_cluster_eco/src/rtl/common/link_in_reg.sv",
-    "build/cabac_cluster_eco/src/rtl/common/link_out_reg.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/arith_coder.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/arith_coder_bytes.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/arith_coder_low.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/bin_queue.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/binarizer.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/binarizer_decode.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/binarizer_expand.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/binarizer_packer.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/binarizer_sequencer.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/byte_packer.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/cabac_partition.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/ctx_array.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/ctx_array_init.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/mem_queue_128x64.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/mem_snap_64x28.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/mem_sub_256x32.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/partition_bist.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/rate_estimator.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/rate_lane.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/shadow_ctrl.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/snapshot_unit.sv",
-    "build/cabac_cluster_eco/src/rtl/partition/sub_buffer.sv",
-    "build/cabac_cluster_eco/src/rtl/common/sync_2ff.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/bist_ctrl.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/cabac_cluster.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/reg_bank.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/reg_port.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/reset_sync.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/reset_tree.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/row_tag_reg.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/snap_relay.sv",
-    "build/cabac_cluster_eco/src/rtl/cluster/substream_merger.sv"
+    "rtl/common/cabac_pkg.sv",
+    "rtl/partition/binarizer_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/link_in_reg.sv",
+    "rtl/common/link_out_reg.sv",
+    "rtl/partition/arith_coder.sv",
+    "rtl/partition/arith_coder_bytes.sv",
+    "rtl/partition/arith_coder_low.sv",
+    "rtl/partition/bin_queue.sv",
+    "rtl/partition/binarizer.sv",
+    "rtl/partition/binarizer_decode.sv",
+    "rtl/partition/binarizer_expand.sv",
+    "rtl/partition/binarizer_packer.sv",
+    "rtl/partition/binarizer_sequencer.sv",
+    "rtl/partition/byte_packer.sv",
+    "rtl/partition/cabac_partition.sv",
+    "rtl/partition/ctx_array.sv",
+    "rtl/partition/ctx_array_init.sv",
+    "rtl/partition/mem_queue_128x64.sv",
+    "rtl/partition/mem_snap_64x28.sv",
+    "rtl/partition/mem_sub_256x32.sv",
+    "rtl/partition/partition_bist.sv",
+    "rtl/partition/rate_estimator.sv",
+    "rtl/partition/rate_lane.sv",
+    "rtl/partition/shadow_ctrl.sv",
+    "rtl/partition/snapshot_unit.sv",
+    "rtl/partition/sub_buffer.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/cluster/bist_ctrl.sv",
+    "rtl/cluster/cabac_cluster.sv",
+    "rtl/cluster/reg_bank.sv",
+    "rtl/cluster/reg_port.sv",
+    "rtl/cluster/reset_sync.sv",
+    "rtl/cluster/reset_tree.sv",
+    "rtl/cluster/row_tag_reg.sv",
+    "rtl/cluster/snap_relay.sv",
+    "rtl/cluster/substream_merger.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,12 +60,12 @@
   "bench": {
     "top": "cabac_cluster_tb",
     "files": [
-      "build/cabac_cluster_eco/src/model/cabac_model_pkg.sv",
-      "build/cabac_cluster_eco/src/tb/cabac_stimulus_pkg.sv",
-      "build/cabac_cluster_eco/src/tb/cabac_check_pkg.sv",
-      "build/cabac_cluster_eco/src/tb/cabac_link_pkg.sv",
-      "build/cabac_cluster_eco/src/tb/cabac_row_tag_monitor.sv",
-      "build/cabac_cluster_eco/src/tb/cabac_cluster_tb.sv"
+      "model/cabac_model_pkg.sv",
+      "tb/cabac_stimulus_pkg.sv",
+      "tb/cabac_check_pkg.sv",
+      "tb/cabac_link_pkg.sv",
+      "tb/cabac_row_tag_monitor.sv",
+      "tb/cabac_cluster_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/cabac_cluster_eco/src/model/cabac_model_pkg.sv",
+  "model": "model/cabac_model_pkg.sv",
   "macros": [
     "fakeram7_64x28",
     "fakeram7_256x32",

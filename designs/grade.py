@@ -2,11 +2,10 @@
 designs/cabac_cluster_GRADE.json, which are committed with this generator.
 
 The grade's period comes from its constraints (constraints/cabac_grade_GRADE.sdc, the one
-place where the project writes it). The partition's description is the release's with that
-period. The cluster's is release 1.1's: the patched copy of the sources that make
-eco-source writes, with its file list and bench read from the copy.
+place where the project writes it). Each description is the 995 MHz one of its level with
+that period and the grade's constraints.
 
-    python3 designs/grade.py GRADE ECO_SOURCE_COPY OUT_DIR
+    python3 designs/grade.py GRADE OUT_DIR
 """
 import json
 import re
@@ -31,15 +30,11 @@ def with_period(design, period, sdc):
 
 
 def main():
-    grade, copy, out_dir = sys.argv[1:4]
+    grade, out_dir = sys.argv[1:3]
     period = period_ns(grade)
     partition = json.load(open("designs/cabac_partition.json"))
     with_period(partition, period, f"constraints/cabac_partition_{grade}.func.sdc")
-    cluster = json.load(open(f"{copy}/designs/cabac_cluster.json"))
-    in_copy = lambda path: f"{copy}/{path}"
-    cluster["files"] = [in_copy(line.strip()) for line in open(f"{copy}/rtl/cabac_cluster.f") if line.strip()]
-    cluster["bench"]["files"] = [in_copy(path) for path in cluster["bench"]["files"]]
-    cluster["model"] = in_copy(cluster["model"])
+    cluster = json.load(open("designs/cabac_cluster.json"))
     with_period(cluster, period, f"constraints/cabac_cluster_{grade}.func.sdc")
     for name, design in (("cabac_partition", partition), ("cabac_cluster", cluster)):
         with open(f"{out_dir}/{name}_{grade}.json", "w") as out:

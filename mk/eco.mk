@@ -1,3 +1,4 @@
+# outside the build since the row tags entered the sources; it runs at commit 0cd47f9 (tag release-1.2)
 # release 1.1: the snapshot row tag registers, as an ECO on the released routed cluster
 ECO ?= $(BUILD)/cabac_cluster_eco
 ECO_SOURCES := rtl tb model designs

@@ -1,5 +1,5 @@
-# the 1.1 GHz grade of the cluster: release 1.1's design (the patched copy of the sources),
-# synthesized and laid out again at the grade's period, as a drop-in for release 1.1
+# the 1.1 GHz grade of the cluster: the cluster's sources, with the row tag registers,
+# synthesized and laid out at the grade's period as a drop-in for the 995 MHz cluster
 include = ["signoff/cabac_cluster_1100.limits.toml", "signoff/cabac_cluster.bumps.toml"]
 design = "designs/cabac_cluster_1100.json"
 patience = 4
@@ -12,11 +12,11 @@ synth = "$build/cabac_cluster_1100/synth/synth.v"
 def = "$build/cabac_cluster_1100/pnr/6_final.def"
 gds = "$build/cabac_cluster_1100/pnr/6_final.gds"
 
-# a drop-in: release 1.1's routed cluster is the reference for what the chip sees
+# a drop-in: the routed 995 MHz cluster is the reference for what the chip sees
 [frozen]
-start = "$build/cabac_cluster_eco/pnr/6_final.def"
+start = "$build/cabac_cluster/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops in for release 1.1: the chip's floorplan, bumps and routing to the cluster stay as they are, and only timing views, power and IR maps differ"
+reason = "the grade drops in for the 995 MHz cluster: the chip's floorplan, bumps and routing to the cluster stay as they are, and only timing views, power and IR maps differ"
 
 # the grade's own goals, derived in the plan before its runs: release 1.1's power with
 # the dynamic part at the grade's clock and 5% for faster cells
@@ -125,10 +125,8 @@ reason = "address, data and direction are held by the register side while the re
 # the registers run against the BIST start rule of the interface (Registers)
 [[fault]]
 patch = "tests/faults/start_accepted_busy.patch"
-build = "make eco-source"
 fails = "bench:run/test=registers"
 
 [[fault]]
 patch = "tests/faults/start_refused_idle.patch"
-build = "make eco-source"
 fails = "bench:run/test=registers"

@@ -1,5 +1,5 @@
-# the 1.1 GHz grade of the partition: release 1.1's partition, synthesized and laid out
-# again at the grade's period, in the release's outline
+# the 1.1 GHz grade of the partition: the partition's sources, synthesized and laid out at
+# the grade's period in the outline of the 995 MHz partition
 include = "signoff/cabac_partition_1100.limits.toml"
 design = "designs/cabac_partition_1100.json"
 patience = 4
