@@ -66,14 +66,14 @@ latency: latency-rtl latency-netlist
 
 FORCE:
 
-# The row tag registers of release 1.1 on a final cluster netlist: the row_tags run of the
-# patched cluster bench, whose monitor reads the registers through the register port and
-# follows the snapshots at the cluster's pins. The check must fail on a netlist without
-# the registers: the release 1.0.1 cluster (ROW_TAG_BAD_NETLIST).
-ROW_TAG_SOURCES ?= $(BUILD)/cabac_cluster_eco/src
-ROW_TAG_CLUSTER_NETLIST ?= $(BUILD)/cabac_cluster_eco/pnr/6_final.v
+# The row tag registers on a final cluster netlist: the row_tags run of the cluster bench,
+# whose monitor reads the registers through the register port and follows the snapshots at
+# the cluster's pins. The check must fail on a netlist without the registers
+# (ROW_TAG_BAD_NETLIST), and with the bench's own verdict, not a build error.
+ROW_TAG_SOURCES ?= .
+ROW_TAG_CLUSTER_NETLIST ?= $(BUILD)/cabac_cluster/pnr/6_final.v
 ROW_TAG_PARTITION_NETLIST ?= $(LATENCY_PARTITION_NETLIST)
-ROW_TAG_BAD_NETLIST ?= $(BUILD)/cabac_cluster/pnr/6_final.v
+ROW_TAG_BAD_NETLIST ?= $(BUILD)/cabac_cluster/untagged/synth/synth.v
 ROW_TAG_BENCH = $(addprefix $(ROW_TAG_SOURCES)/,model/cabac_model_pkg.sv tb/cabac_stimulus_pkg.sv tb/cabac_check_pkg.sv \
 	tb/cabac_link_pkg.sv tb/cabac_row_tag_monitor.sv tb/cabac_cluster_tb.sv)
 
@@ -90,7 +90,10 @@ row-tags-netlist: $(LATENCY)/row_tags_CLUSTER.f $(LATENCY)/row_tags_BAD.f
 		> $(LATENCY)/row_tags.log 2>&1 || (tail -30 $(LATENCY)/row_tags.log; exit 1)
 	@grep -q "^BENCH PASS" $(LATENCY)/row_tags.log || (grep "BENCH FAIL" $(LATENCY)/row_tags.log | head -20; exit 1)
 	@echo "row tags: $(ROW_TAG_CLUSTER_NETLIST) reads as the interface specifies"
+	@test -s $(ROW_TAG_BAD_NETLIST) || (echo "row tags: no netlist without the registers at $(ROW_TAG_BAD_NETLIST)"; exit 1)
 	@if $(LATENCY_RUN) -f $(LATENCY)/row_tags_BAD.f --top cabac_cluster_tb +test=row_tags -nospecify \
 		> $(LATENCY)/row_tags_bad.log 2>&1 && grep -q "^BENCH PASS" $(LATENCY)/row_tags_bad.log; then \
 		echo "row tag check passed a netlist without the registers"; exit 1; fi
+	@grep -q "^BENCH FAIL: cycle .*ROW_TAG" $(LATENCY)/row_tags_bad.log \
+		|| (echo "row tags: the run without the registers stopped before the bench judged them"; tail -20 $(LATENCY)/row_tags_bad.log; exit 1)
 	@echo "row tags: $(ROW_TAG_BAD_NETLIST), without the registers, fails: $$(grep -m1 -E 'BENCH FAIL|ROW_TAG|Error' $(LATENCY)/row_tags_bad.log | cut -c1-160)"
