@@ -80,7 +80,8 @@ Open:
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
 * Six faults of the partition and the cluster are known and not yet
-  mended, and no bench run tests them:
+  mended. The partition bench tests the first three and the partition's
+  side of the last, in four runs that fail and stand on the pending list:
   * overlapping pricing candidates hold the shadow retake, so coding stops
     for as long as they last;
   * `sts_idle` reads 1 while a row is open before its first bin, so a BIST
