@@ -80,10 +80,9 @@ Open:
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
 * Six faults of the partition and the cluster are known and not yet
-  mended. The cluster bench's runs `+test=reset_edges,ack_in_reset` and
-  `+test=start_in_reset,open_row` test the second and the last three at
-  the cluster and fail until they are mended, as `signoff/pending` lists.
-  The first and the third, both of the pricing link, have no bench run yet:
+  mended. The partition bench tests the first three and the partition's
+  side of the last, and the cluster bench the second and the last three,
+  in runs that fail until they are mended (`signoff/pending`):
   * overlapping pricing candidates hold the shadow retake, so coding stops
     for as long as they last;
   * `sts_idle` reads 1 while a row is open before its first bin, so a BIST
