@@ -295,17 +295,19 @@ $(CLUSTER)/synth_early/synth.v: $(CLUSTER_SOURCES) $(CLUSTER_SDC) tools/synth.tc
 		SYNTH_OUT=$(dir $@) SYNTH_BLACKBOXES=cabac_partition \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 
-# the cluster without the row tag registers, from a copy of the sources with their patch
-# taken back; the row tag check must fail on it, and a synthesis netlist is enough for that
+# the cluster without the row tag registers, from a copy of the RTL with the patch's RTL
+# hunks taken back; the row tag check must fail on it, and a synthesis netlist is enough
+# for that. The bench hunks are left out, since the bench has changed since the patch
 UNTAGGED := $(CLUSTER)/untagged
-$(UNTAGGED)/source.inputs: eco/row_tags.patch $(shell find rtl tb designs -type f) FORCE
+$(UNTAGGED)/source.inputs: eco/row_tags.patch $(shell find rtl -type f) FORCE
 	$(stamp)
 
 $(UNTAGGED)/src/cabac_cluster.f: $(UNTAGGED)/source.inputs
 	rm -rf $(UNTAGGED)/src
 	mkdir -p $(UNTAGGED)/src
-	cp -r rtl tb designs $(UNTAGGED)/src/
-	patch -R -s -p1 -d $(UNTAGGED)/src < eco/row_tags.patch
+	cp -r rtl $(UNTAGGED)/src/
+	awk '/^diff /{keep = ($$3 ~ /^a\/rtl\//)} keep' eco/row_tags.patch > $(UNTAGGED)/rtl.patch
+	patch -R -s -p1 -d $(UNTAGGED)/src < $(UNTAGGED)/rtl.patch
 	sed 's|^|$(abspath $(UNTAGGED)/src)/|' $(UNTAGGED)/src/rtl/cabac_cluster.f > $@
 
 $(UNTAGGED)/synth/synth.v: $(UNTAGGED)/src/cabac_cluster.f $(CLUSTER_SDC) tools/synth.tcl
