@@ -40,6 +40,7 @@ module cabac_partition #(
 );
 
   logic        local_rst_n;
+  logic        port_rst_n;
 
   // test control
   logic        bist_frozen;
@@ -132,6 +133,14 @@ module cabac_partition #(
   logic        bad_index;
   logic        estimator_busy;
 
+  // port gates
+  logic        syntax_in_ready;
+  logic        request_in_ready;
+  logic        sub_egress_valid;
+  logic        result_egress_valid;
+  logic        snap_out_held;
+  logic        snap_in_credit_held;
+
   // snapshot ports
   logic        copy_busy;
   logic        snapshot_busy;
@@ -150,6 +159,13 @@ module cabac_partition #(
     local_rst_n <= rst_n;
   end
 
+  // A second copy of the reset closes the link ports in the cycle in which
+  // local_rst_n first reads 0, before the units behind them are reset. It
+  // drives only the port gates, to keep them off the reset tree's delay.
+  always_ff @(posedge clk) begin
+    port_rst_n <= rst_n;
+  end
+
   // ingress
   link_in_reg #(
     .WIDTH (64)
@@ -158,7 +174,7 @@ module cabac_partition #(
     .rst_n     (local_rst_n),
     .enable    (!bist_frozen),
     .in_valid  (syn_valid),
-    .in_ready  (syn_ready),
+    .in_ready  (syntax_in_ready),
     .in_data   (syn_data),
     .out_valid (syntax_valid),
     .out_ready (syntax_ready),
@@ -173,7 +189,7 @@ module cabac_partition #(
     .rst_n     (local_rst_n),
     .enable    (!bist_frozen),
     .in_valid  (rate_req_valid),
-    .in_ready  (rate_req_ready),
+    .in_ready  (request_in_ready),
     .in_data   ({rate_req_data[63:48], rate_req_data[35:0]}),
     .out_valid (request_valid),
     .out_ready (request_ready),
@@ -324,7 +340,7 @@ module cabac_partition #(
     .in_valid  (block_valid),
     .in_ready  (block_ready),
     .in_data   ({block_last, block_head, block_data}),
-    .out_valid (sub_valid),
+    .out_valid (sub_egress_valid),
     .out_ready (sub_ready),
     .out_data  ({sub_last, sub_head, sub_data})
   );
@@ -375,7 +391,7 @@ module cabac_partition #(
     .in_valid  (result_valid),
     .in_ready  (result_ready),
     .in_data   (result_data),
-    .out_valid (rate_rsp_valid),
+    .out_valid (result_egress_valid),
     .out_ready (rate_rsp_ready),
     .out_data  (rate_rsp_data)
   );
@@ -407,14 +423,14 @@ module cabac_partition #(
     .copy_busy         (copy_busy),
     .snap_rd_word_idx  (snap_rd_word_idx),
     .snap_rd_word      (snap_rd_word),
-    .snap_out_valid    (snap_out_valid),
+    .snap_out_valid    (snap_out_held),
     .snap_out_data     (snap_out_data),
     .snap_out_row      (snap_out_row),
     .snap_out_credit   (snap_out_credit_q),
     .snap_in_valid     (snap_in_valid_q),
     .snap_in_data      (snap_in_data_q),
     .snap_in_row       (snap_in_row_q),
-    .snap_in_credit    (snap_in_credit),
+    .snap_in_credit    (snap_in_credit_held),
     .load_req          (load_req),
     .load_tag          (load_tag),
     .load_done         (load_done),
@@ -453,9 +469,17 @@ module cabac_partition #(
     .read_sub1         (test_read_sub[1])
   );
 
+  // port gates
+  assign syn_ready = syntax_in_ready && port_rst_n;
+  assign rate_req_ready = request_in_ready && port_rst_n;
+  assign sub_valid = sub_egress_valid && port_rst_n;
+  assign rate_rsp_valid = result_egress_valid && port_rst_n;
+  assign snap_out_valid = snap_out_held && port_rst_n;
+  assign snap_in_credit = snap_in_credit_held && port_rst_n;
+
   // status
   assign idle = !syntax_valid && !request_valid && !binarizer_busy && !queue_busy && !coder_busy
-              && !packer_busy && !buffer_busy && !sub_valid && !estimator_busy && !rate_rsp_valid
+              && !packer_busy && !buffer_busy && !sub_egress_valid && !estimator_busy && !result_egress_valid
               && !snapshot_busy && !snap_in_valid_q;
 
   always_ff @(posedge clk) begin
