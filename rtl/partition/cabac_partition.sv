@@ -151,6 +151,11 @@ module cabac_partition #(
   logic [11:0] snap_in_row_q;
 
   // status
+  logic        row_opened;
+  logic        row_closed;
+  logic        header_second;
+  logic        closing_block;
+  logic [6:0]  open_rows;
   logic        idle;
   logic        idle_q;
 
@@ -477,8 +482,29 @@ module cabac_partition #(
   assign snap_out_valid = snap_out_held && port_rst_n;
   assign snap_in_credit = snap_in_credit_held && port_rst_n;
 
+  // open rows, from ROW_START to the last block of the substream
+  assign row_opened = syntax_valid && syntax_ready && (syntax_data[63:58] == 6'h00);
+  assign row_closed = block_valid && block_ready && block_last && closing_block;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      header_second <= 1'b0;
+      closing_block <= 1'b0;
+      open_rows <= 7'd0;
+    end
+    else begin
+      if (block_valid && block_ready && block_head) begin
+        header_second <= !header_second;
+        if (!header_second) begin
+          closing_block <= block_data[31];
+        end
+      end
+      open_rows <= open_rows + 7'(row_opened) - 7'(row_closed);
+    end
+  end
+
   // status
-  assign idle = !syntax_valid && !request_valid && !binarizer_busy && !queue_busy && !coder_busy
+  assign idle = (open_rows == 7'd0) && !syntax_valid && !request_valid && !binarizer_busy && !queue_busy && !coder_busy
               && !packer_busy && !buffer_busy && !sub_egress_valid && !estimator_busy && !result_egress_valid
               && !snapshot_busy && !snap_in_valid_q;
 
