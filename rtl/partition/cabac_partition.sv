@@ -91,6 +91,8 @@ module cabac_partition #(
   logic [11:0] send_row;
   logic        coder_busy;
   logic        shadow_take;
+  logic        current_copy;
+  logic [LANES-1:0] lane_rd_copy;
   logic [8*LANES-1:0] lane_rd_idx;
   logic [7*LANES-1:0] lane_rd_state;
   logic [5:0]  snap_rd_word_idx;
@@ -122,14 +124,17 @@ module cabac_partition #(
   // pricing
   logic        request_valid;
   logic        request_ready;
-  logic [51:0] request_data;
+  logic [52:0] request_data;
   logic        result_valid;
   logic        result_ready;
   logic [55:0] result_data;
-  logic        est_hold;
-  logic        est_idle;
-  logic [11:0] shadow_seq;
-  logic [7:0]  shadow_ctu;
+  logic        request_push;
+  logic        request_pop;
+  logic [1:0]  ingress_copy_beats [2];
+  logic [1:0]  ingress_copy_open;
+  logic [1:0]  estimator_copy_open;
+  logic [23:0] copy_seq;
+  logic [15:0] copy_ctu;
   logic        bad_index;
   logic        estimator_busy;
 
@@ -186,16 +191,17 @@ module cabac_partition #(
     .out_data  (syntax_data)
   );
 
-  // request bits 47:36 are always 0 and are not stored
+  // request bits 47:36 are always 0 and are not stored. Each beat takes the
+  // shadow copy that is current at the port, for the retake to see it.
   link_in_reg #(
-    .WIDTH (52)
+    .WIDTH (53)
   ) u_rate_ingress (
     .clk       (clk),
     .rst_n     (local_rst_n),
     .enable    (!bist_frozen),
     .in_valid  (rate_req_valid),
     .in_ready  (request_in_ready),
-    .in_data   ({rate_req_data[63:48], rate_req_data[35:0]}),
+    .in_data   ({current_copy, rate_req_data[63:48], rate_req_data[35:0]}),
     .out_valid (request_valid),
     .out_ready (request_ready),
     .out_data  (request_data)
@@ -285,7 +291,9 @@ module cabac_partition #(
     .load_word_idx    (load_word_idx),
     .load_word        (load_word),
     .shadow_take      (shadow_take),
+    .current_copy     (current_copy),
     .lane_rd_idx      (lane_rd_idx),
+    .lane_rd_copy     (lane_rd_copy),
     .lane_rd_state    (lane_rd_state),
     .snap_rd_word_idx (snap_rd_word_idx),
     .snap_rd_word     (snap_rd_word)
@@ -350,19 +358,38 @@ module cabac_partition #(
     .out_data  ({sub_last, sub_head, sub_data})
   );
 
+  // pricing beats held in the ingress, by copy
+  assign request_push = rate_req_valid && request_in_ready;
+  assign request_pop = request_valid && request_ready;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_ingress_copy
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        ingress_copy_beats[copy] <= 2'd0;
+      end
+      else begin
+        ingress_copy_beats[copy] <= ingress_copy_beats[copy]
+                                  + 2'(request_push && (current_copy == 1'(copy)))
+                                  - 2'(request_pop && (request_data[52] == 1'(copy)));
+      end
+    end
+
+    assign ingress_copy_open[copy] = ingress_copy_beats[copy] != 2'd0;
+  end
+
   // pricing
   shadow_ctrl u_shadow_ctrl (
-    .clk         (clk),
-    .rst_n       (local_rst_n),
-    .take_req    (take_req),
-    .take_ctu    (take_ctu),
-    .est_idle    (est_idle),
-    .copy_busy   (copy_busy),
-    .take_ack    (take_ack),
-    .est_hold    (est_hold),
-    .shadow_take (shadow_take),
-    .shadow_seq  (shadow_seq),
-    .shadow_ctu  (shadow_ctu)
+    .clk          (clk),
+    .rst_n        (local_rst_n),
+    .take_req     (take_req),
+    .take_ctu     (take_ctu),
+    .copy_open    (ingress_copy_open | estimator_copy_open),
+    .copy_busy    (copy_busy),
+    .take_ack     (take_ack),
+    .shadow_take  (shadow_take),
+    .current_copy (current_copy),
+    .copy_seq     (copy_seq),
+    .copy_ctu     (copy_ctu)
   );
 
   rate_estimator #(
@@ -374,12 +401,13 @@ module cabac_partition #(
     .bist_hold     (bist_frozen),
     .req_valid     (request_valid),
     .req_ready     (request_ready),
-    .req_data      (request_data),
-    .est_hold      (est_hold),
-    .est_idle      (est_idle),
-    .shadow_seq    (shadow_seq),
-    .shadow_ctu    (shadow_ctu),
+    .req_data      (request_data[51:0]),
+    .req_copy      (request_data[52]),
+    .copy_open     (estimator_copy_open),
+    .copy_seq      (copy_seq),
+    .copy_ctu      (copy_ctu),
     .lane_rd_idx   (lane_rd_idx),
+    .lane_rd_copy  (lane_rd_copy),
     .lane_rd_state (lane_rd_state),
     .rsp_valid     (result_valid),
     .rsp_ready     (result_ready),

@@ -19,7 +19,9 @@ module ctx_array
   input  logic [5:0]         load_word_idx,
   input  logic [27:0]        load_word,
   input  logic               shadow_take,
+  input  logic               current_copy,
   input  logic [8*LANES-1:0] lane_rd_idx,
+  input  logic [LANES-1:0]   lane_rd_copy,
   output logic [7*LANES-1:0] lane_rd_state,
   input  logic [5:0]         snap_rd_word_idx,
   output logic [27:0]        snap_rd_word
@@ -29,8 +31,10 @@ module ctx_array
   localparam int LANE_GROUPS = (NUM_CTX + 31) / 32;
 
   logic [6:0]   live [NUM_CTX];
-  logic [6:0]   shadow [NUM_CTX];
-  logic         shadow_clk;
+  logic [6:0]   shadow [2][NUM_CTX];
+  logic [6:0]   shadow_zero [NUM_CTX];
+  logic [6:0]   shadow_one [NUM_CTX];
+  logic [1:0]   shadow_clk;
   logic         init_write;
   logic [3:0]   init_group;
   logic [111:0] init_states;
@@ -64,32 +68,44 @@ module ctx_array
 
   assign rd_state = (rd_idx < 8'(NUM_CTX)) ? live[rd_idx] : 7'd0;
 
-  // shadow copy behind one clock gate
-  clock_gate u_shadow_gate (
-    .clk       (clk),
-    .enable    (shadow_take),
-    .scan_en   (scan_en),
-    .gated_clk (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
-    shadow <= live;
+  // two shadow copies, each behind its own clock gate; a retake loads the one
+  // that is not current
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    clock_gate u_shadow_gate (
+      .clk       (clk),
+      .enable    (shadow_take && (current_copy != 1'(copy))),
+      .scan_en   (scan_en),
+      .gated_clk (shadow_clk[copy])
+    );
   end
+
+  always_ff @(posedge shadow_clk[0]) begin
+    shadow_zero <= live;
+  end
+
+  always_ff @(posedge shadow_clk[1]) begin
+    shadow_one <= live;
+  end
+
+  assign shadow[0] = shadow_zero;
+  assign shadow[1] = shadow_one;
 
   // lane reads: 32:1 within each group, then the group, both registered
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [7:0] idx;
+    logic       copy;
     logic [6:0] group_state [LANE_GROUPS];
     logic [2:0] group;
     logic [6:0] state;
 
     assign idx = lane_rd_idx[8*lane +: 8];
+    assign copy = lane_rd_copy[lane];
 
     always_ff @(posedge clk) begin
       group <= idx[7:5];
       for (int g = 0; g < LANE_GROUPS; g++) begin
         if (32 * g + int'(idx[4:0]) < NUM_CTX) begin
-          group_state[g] <= shadow[32*g + int'(idx[4:0])];
+          group_state[g] <= shadow[copy][32*g + int'(idx[4:0])];
         end
         else begin
           group_state[g] <= 7'd0;
@@ -109,14 +125,14 @@ module ctx_array
     assign lane_rd_state[7*lane +: 7] = state;
   end
 
-  // snapshot word read, slot 151 reads 0
+  // snapshot word read from the copy of the latest retake, slot 151 reads 0
   always_ff @(posedge clk) begin
     snap_rd_word <= 28'd0;
     for (int w = 0; w < WORDS; w++) begin
       if (snap_rd_word_idx == 6'(w)) begin
         for (int k = 0; k < 4; k++) begin
           if (4 * w + k < NUM_CTX) begin
-            snap_rd_word[7*k +: 7] <= shadow[4*w+k];
+            snap_rd_word[7*k +: 7] <= shadow[current_copy][4*w+k];
           end
         end
       end

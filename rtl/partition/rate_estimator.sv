@@ -8,11 +8,12 @@ module rate_estimator #(
   input  logic                 req_valid,
   output logic                 req_ready,
   input  logic [51:0]          req_data,
-  input  logic                 est_hold,
-  output logic                 est_idle,
-  input  logic [11:0]          shadow_seq,
-  input  logic [7:0]           shadow_ctu,
+  input  logic                 req_copy,
+  output logic [1:0]           copy_open,
+  input  logic [23:0]          copy_seq,
+  input  logic [15:0]          copy_ctu,
   output logic [8*LANES-1:0]   lane_rd_idx,
+  output logic [LANES-1:0]     lane_rd_copy,
   input  logic [7*LANES-1:0]   lane_rd_state,
   output logic                 rsp_valid,
   input  logic                 rsp_ready,
@@ -30,8 +31,8 @@ module rate_estimator #(
   logic [LANE_BITS-1:0] lane_select;
   logic [LANES-1:0]     lane_beat;
   logic [LANES-1:0]     lane_space;
-  logic [LANES-1:0]     lane_request_open;
   logic [LANES-1:0]     lane_open;
+  logic [1:0]           lane_copy_open [LANES];
   logic [LANES-1:0]     lane_result_valid;
   logic [LANES-1:0]     lane_taken;
   logic [LANES-1:0]     lane_bad;
@@ -45,10 +46,8 @@ module rate_estimator #(
   logic                  push;
   logic                  pop;
 
-  // a first beat waits for a retake only while no candidate awaits beats,
-  // because the beats of an open candidate can queue behind it
   assign lane_select = LANE_BITS'(req_data[51:40] % 12'(LANES));
-  assign req_ready = !bist_hold && lane_space[lane_select] && (!est_hold || (lane_request_open != '0));
+  assign req_ready = !bist_hold && lane_space[lane_select];
   assign accept = req_valid && req_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -61,12 +60,14 @@ module rate_estimator #(
       .scan_en      (scan_en),
       .beat_valid   (lane_beat[lane]),
       .beat_data    (req_data),
-      .shadow_seq   (shadow_seq),
-      .shadow_ctu   (shadow_ctu),
+      .beat_copy    (req_copy),
+      .copy_seq     (copy_seq),
+      .copy_ctu     (copy_ctu),
       .space        (lane_space[lane]),
-      .request_open (lane_request_open[lane]),
       .open         (lane_open[lane]),
+      .copy_open    (lane_copy_open[lane]),
       .rd_idx       (lane_rd_idx[8 * lane +: 8]),
+      .rd_copy      (lane_rd_copy[lane]),
       .rd_state     (lane_rd_state[7 * lane +: 7]),
       .result_valid (lane_result_valid[lane]),
       .result_data  (lane_result[lane]),
@@ -75,7 +76,13 @@ module rate_estimator #(
     );
   end
 
-  assign est_idle = lane_open == '0;
+  always_comb begin
+    copy_open = 2'b00;
+    for (int lane = 0; lane < LANES; lane++) begin
+      copy_open = copy_open | lane_copy_open[lane];
+    end
+  end
+
   assign bad_index = lane_bad != '0;
 
   // results leave in the order in which the last beats came in
@@ -115,6 +122,6 @@ module rate_estimator #(
     end
   end
 
-  assign busy = !est_idle || (order_count != '0);
+  assign busy = (lane_open != '0) || (order_count != '0);
 
 endmodule

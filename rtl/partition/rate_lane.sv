@@ -4,12 +4,14 @@ module rate_lane (
   input  logic        scan_en,
   input  logic        beat_valid,
   input  logic [51:0] beat_data,
-  input  logic [11:0] shadow_seq,
-  input  logic [7:0]  shadow_ctu,
+  input  logic        beat_copy,
+  input  logic [23:0] copy_seq,
+  input  logic [15:0] copy_ctu,
   output logic        space,
-  output logic        request_open,
   output logic        open,
+  output logic [1:0]  copy_open,
   output logic [7:0]  rd_idx,
+  output logic        rd_copy,
   input  logic [6:0]  rd_state,
   output logic        result_valid,
   output logic [55:0] result_data,
@@ -23,14 +25,18 @@ module rate_lane (
   localparam logic [1:0] KIND_BAD = 2'd3;
 
   logic        lane_clk;
+  logic        request_open;
   logic        active;
 
-  // beat buffer: tag, last, bin count, bins, shadow seq and ctu
-  logic [71:0] entry [2];
+  // beat buffer: tag, last, bin count and bins, with the candidate's copy
+  logic [51:0] entry [2];
+  logic [1:0]  entry_copy;
+  logic        candidate_copy;
   logic        write_pointer;
   logic        read_pointer;
   logic [1:0]  count;
-  logic [71:0] head;
+  logic [51:0] head;
+  logic        head_copy;
   logic [1:0]  bin_index;
   logic [2:0]  bin_count;
   logic [8:0]  bin;
@@ -51,7 +57,9 @@ module rate_lane (
   logic [11:0] s4_cost;
   logic [23:0] sum;
   logic [23:0] sum_next;
-  logic [31:0] close_info;
+  logic [11:0] close_tag;
+  logic [11:0] close_seq;
+  logic [7:0]  close_ctu;
   logic        closed;
 
   // the lane clock runs only while the lane holds work
@@ -67,12 +75,21 @@ module rate_lane (
   assign space = count != 2'd2;
   assign open = request_open || (count != 2'd0) || s1_valid || s2_valid || s3_valid || s4_valid;
 
+  // a copy is in use from the first beat until the last bin has read it
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    assign copy_open[copy] = (request_open && (candidate_copy == 1'(copy)))
+                           || ((count != 2'd0) && (entry_copy[read_pointer] == 1'(copy)))
+                           || ((count == 2'd2) && (entry_copy[!read_pointer] == 1'(copy)))
+                           || (s1_valid && (rd_copy == 1'(copy)));
+  end
+
   // bin selection
   assign head = entry[read_pointer];
-  assign bin_count = head[58:56];
-  assign bin = head[20 + 9 * bin_index +: 9];
+  assign head_copy = entry_copy[read_pointer];
+  assign bin_count = head[38:36];
+  assign bin = head[9 * bin_index +: 9];
   assign beat_done = ({1'b0, bin_index} + 3'd1) >= bin_count;
-  assign candidate_done = beat_done && head[59];
+  assign candidate_done = beat_done && head[39];
   assign last_in_flight = (s1_valid && s1_last) || (s2_valid && s2_last) || (s3_valid && s3_last) || (s4_valid && s4_last);
   assign issue = (count != 2'd0) && !(candidate_done && (result_valid || last_in_flight));
 
@@ -91,9 +108,19 @@ module rate_lane (
     end
   end
 
+  // every beat of a candidate takes the copy of its first beat
   always_ff @(posedge lane_clk) begin
     if (beat_valid) begin
-      entry[write_pointer] <= {beat_data, shadow_seq, shadow_ctu};
+      entry[write_pointer] <= beat_data;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (beat_valid) begin
+      entry_copy[write_pointer] <= request_open ? candidate_copy : beat_copy;
+      if (!request_open) begin
+        candidate_copy <= beat_copy;
+      end
     end
   end
 
@@ -126,6 +153,12 @@ module rate_lane (
   end
 
   always_ff @(posedge lane_clk) begin
+    if (issue) begin
+      rd_copy <= head_copy;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
@@ -149,7 +182,9 @@ module rate_lane (
       rd_idx <= (bin_kind == KIND_REGULAR) ? bin[8:1] : 8'd0;
     end
     if (issue && candidate_done) begin
-      close_info <= {head[71:60], head[19:0]};
+      close_tag <= head[51:40];
+      close_seq <= head_copy ? copy_seq[23:12] : copy_seq[11:0];
+      close_ctu <= head_copy ? copy_ctu[15:8] : copy_ctu[7:0];
     end
     s2_kind <= s1_kind;
     s2_value <= s1_value;
@@ -183,7 +218,7 @@ module rate_lane (
       sum <= sum_next;
     end
     if (closed) begin
-      result_data <= {close_info[31:20], close_info[19:8], close_info[7:0], sum_next};
+      result_data <= {close_tag, close_seq, close_ctu, sum_next};
     end
   end
 

@@ -34,6 +34,7 @@ module arith_coder_unit_tb;
   logic [7:0]         take_ctu;
   logic               take_ack;
   logic               shadow_take;
+  logic               current_copy;
   logic               send_req;
   logic [11:0]        send_row;
   logic               out_valid;
@@ -99,7 +100,9 @@ module arith_coder_unit_tb;
     .load_word_idx    (load_word_idx),
     .load_word        (load_word),
     .shadow_take      (shadow_take),
+    .current_copy     (current_copy),
     .lane_rd_idx      (lane_rd_idx),
+    .lane_rd_copy     ({LANES{current_copy}}),
     .lane_rd_state    (lane_rd_state),
     .snap_rd_word_idx (snap_rd_word_idx),
     .snap_rd_word     (snap_rd_word)
@@ -558,6 +561,16 @@ module arith_coder_unit_tb;
   logic [STATE_BITS-1:0] take_image;
   logic [5:0] word_sent;
   logic [7:0] lane_sent [2][LANES];
+
+  // a retake loads the copy that is not current, and the read-back reads the new one
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      current_copy <= 1'b0;
+    end
+    else if (shadow_take) begin
+      current_copy <= !current_copy;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin

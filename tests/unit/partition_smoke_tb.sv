@@ -148,7 +148,8 @@ module partition_smoke_tb #(
 
   always @(negedge clk) begin
     if (dut.shadow_take) begin
-      check(dut.est_idle && !dut.copy_busy, "shadow retaken with a candidate open or a copy running");
+      check(!dut.u_shadow_ctrl.copy_open[!dut.current_copy] && !dut.copy_busy,
+            "shadow copy retaken while a candidate reads it or a snapshot copy runs");
     end
     if (dut.u_snapshot_unit.sending && dut.u_snapshot_unit.send_index == 6'd0) begin
       move_start = cycle;
