@@ -164,14 +164,15 @@ module cabac_partition #(
   logic        idle;
   logic        idle_q;
 
-  // the reset port feeds one flop, which then fans out over the partition
+  // local_rst_n fans out over the partition
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
 
-  // A second copy of the reset closes the link ports in the cycle in which
-  // local_rst_n first reads 0, before the units behind them are reset. It
-  // drives only the port gates, to keep them off the reset tree's delay.
+  // The port gates take their own copy of the reset, which closes the links
+  // in the cycle in which local_rst_n first reads 0, before the units behind
+  // them are reset. It has no other load, to keep the gates off the reset
+  // tree's delay, and synthesis keeps it apart from local_rst_n.
   always_ff @(posedge clk) begin
     port_rst_n <= rst_n;
   end
