@@ -40,6 +40,7 @@ module cabac_partition #(
 );
 
   logic        local_rst_n;
+  logic        port_rst_n;
 
   // test control
   logic        bist_frozen;
@@ -90,6 +91,8 @@ module cabac_partition #(
   logic [11:0] send_row;
   logic        coder_busy;
   logic        shadow_take;
+  logic        current_copy;
+  logic [LANES-1:0] lane_rd_copy;
   logic [8*LANES-1:0] lane_rd_idx;
   logic [7*LANES-1:0] lane_rd_state;
   logic [5:0]  snap_rd_word_idx;
@@ -121,16 +124,27 @@ module cabac_partition #(
   // pricing
   logic        request_valid;
   logic        request_ready;
-  logic [51:0] request_data;
+  logic [52:0] request_data;
   logic        result_valid;
   logic        result_ready;
   logic [55:0] result_data;
-  logic        est_hold;
-  logic        est_idle;
-  logic [11:0] shadow_seq;
-  logic [7:0]  shadow_ctu;
+  logic        request_push;
+  logic        request_pop;
+  logic [1:0]  ingress_copy_beats [2];
+  logic [1:0]  ingress_copy_open;
+  logic [1:0]  estimator_copy_open;
+  logic [23:0] copy_seq;
+  logic [15:0] copy_ctu;
   logic        bad_index;
   logic        estimator_busy;
+
+  // port gates
+  logic        syntax_in_ready;
+  logic        request_in_ready;
+  logic        sub_egress_valid;
+  logic        result_egress_valid;
+  logic        snap_out_held;
+  logic        snap_in_credit_held;
 
   // snapshot ports
   logic        copy_busy;
@@ -142,12 +156,25 @@ module cabac_partition #(
   logic [11:0] snap_in_row_q;
 
   // status
+  logic        row_opened;
+  logic        row_closed;
+  logic        header_second;
+  logic        closing_block;
+  logic [6:0]  open_rows;
   logic        idle;
   logic        idle_q;
 
-  // the reset port feeds one flop, which then fans out over the partition
+  // local_rst_n fans out over the partition
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
+  end
+
+  // The port gates take their own copy of the reset, which closes the links
+  // in the cycle in which local_rst_n first reads 0, before the units behind
+  // them are reset. It has no other load, to keep the gates off the reset
+  // tree's delay, and synthesis keeps it apart from local_rst_n.
+  always_ff @(posedge clk) begin
+    port_rst_n <= rst_n;
   end
 
   // ingress
@@ -158,23 +185,24 @@ module cabac_partition #(
     .rst_n     (local_rst_n),
     .enable    (!bist_frozen),
     .in_valid  (syn_valid),
-    .in_ready  (syn_ready),
+    .in_ready  (syntax_in_ready),
     .in_data   (syn_data),
     .out_valid (syntax_valid),
     .out_ready (syntax_ready),
     .out_data  (syntax_data)
   );
 
-  // request bits 47:36 are always 0 and are not stored
+  // request bits 47:36 are always 0 and are not stored. Each beat takes the
+  // shadow copy that is current at the port, for the retake to see it.
   link_in_reg #(
-    .WIDTH (52)
+    .WIDTH (53)
   ) u_rate_ingress (
     .clk       (clk),
     .rst_n     (local_rst_n),
     .enable    (!bist_frozen),
     .in_valid  (rate_req_valid),
-    .in_ready  (rate_req_ready),
-    .in_data   ({rate_req_data[63:48], rate_req_data[35:0]}),
+    .in_ready  (request_in_ready),
+    .in_data   ({current_copy, rate_req_data[63:48], rate_req_data[35:0]}),
     .out_valid (request_valid),
     .out_ready (request_ready),
     .out_data  (request_data)
@@ -264,7 +292,9 @@ module cabac_partition #(
     .load_word_idx    (load_word_idx),
     .load_word        (load_word),
     .shadow_take      (shadow_take),
+    .current_copy     (current_copy),
     .lane_rd_idx      (lane_rd_idx),
+    .lane_rd_copy     (lane_rd_copy),
     .lane_rd_state    (lane_rd_state),
     .snap_rd_word_idx (snap_rd_word_idx),
     .snap_rd_word     (snap_rd_word)
@@ -324,24 +354,43 @@ module cabac_partition #(
     .in_valid  (block_valid),
     .in_ready  (block_ready),
     .in_data   ({block_last, block_head, block_data}),
-    .out_valid (sub_valid),
+    .out_valid (sub_egress_valid),
     .out_ready (sub_ready),
     .out_data  ({sub_last, sub_head, sub_data})
   );
 
+  // pricing beats held in the ingress, by copy
+  assign request_push = rate_req_valid && request_in_ready;
+  assign request_pop = request_valid && request_ready;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_ingress_copy
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        ingress_copy_beats[copy] <= 2'd0;
+      end
+      else begin
+        ingress_copy_beats[copy] <= ingress_copy_beats[copy]
+                                  + 2'(request_push && (current_copy == 1'(copy)))
+                                  - 2'(request_pop && (request_data[52] == 1'(copy)));
+      end
+    end
+
+    assign ingress_copy_open[copy] = ingress_copy_beats[copy] != 2'd0;
+  end
+
   // pricing
   shadow_ctrl u_shadow_ctrl (
-    .clk         (clk),
-    .rst_n       (local_rst_n),
-    .take_req    (take_req),
-    .take_ctu    (take_ctu),
-    .est_idle    (est_idle),
-    .copy_busy   (copy_busy),
-    .take_ack    (take_ack),
-    .est_hold    (est_hold),
-    .shadow_take (shadow_take),
-    .shadow_seq  (shadow_seq),
-    .shadow_ctu  (shadow_ctu)
+    .clk          (clk),
+    .rst_n        (local_rst_n),
+    .take_req     (take_req),
+    .take_ctu     (take_ctu),
+    .copy_open    (ingress_copy_open | estimator_copy_open),
+    .copy_busy    (copy_busy),
+    .take_ack     (take_ack),
+    .shadow_take  (shadow_take),
+    .current_copy (current_copy),
+    .copy_seq     (copy_seq),
+    .copy_ctu     (copy_ctu)
   );
 
   rate_estimator #(
@@ -353,12 +402,13 @@ module cabac_partition #(
     .bist_hold     (bist_frozen),
     .req_valid     (request_valid),
     .req_ready     (request_ready),
-    .req_data      (request_data),
-    .est_hold      (est_hold),
-    .est_idle      (est_idle),
-    .shadow_seq    (shadow_seq),
-    .shadow_ctu    (shadow_ctu),
+    .req_data      (request_data[51:0]),
+    .req_copy      (request_data[52]),
+    .copy_open     (estimator_copy_open),
+    .copy_seq      (copy_seq),
+    .copy_ctu      (copy_ctu),
     .lane_rd_idx   (lane_rd_idx),
+    .lane_rd_copy  (lane_rd_copy),
     .lane_rd_state (lane_rd_state),
     .rsp_valid     (result_valid),
     .rsp_ready     (result_ready),
@@ -375,7 +425,7 @@ module cabac_partition #(
     .in_valid  (result_valid),
     .in_ready  (result_ready),
     .in_data   (result_data),
-    .out_valid (rate_rsp_valid),
+    .out_valid (result_egress_valid),
     .out_ready (rate_rsp_ready),
     .out_data  (rate_rsp_data)
   );
@@ -407,14 +457,14 @@ module cabac_partition #(
     .copy_busy         (copy_busy),
     .snap_rd_word_idx  (snap_rd_word_idx),
     .snap_rd_word      (snap_rd_word),
-    .snap_out_valid    (snap_out_valid),
+    .snap_out_valid    (snap_out_held),
     .snap_out_data     (snap_out_data),
     .snap_out_row      (snap_out_row),
     .snap_out_credit   (snap_out_credit_q),
     .snap_in_valid     (snap_in_valid_q),
     .snap_in_data      (snap_in_data_q),
     .snap_in_row       (snap_in_row_q),
-    .snap_in_credit    (snap_in_credit),
+    .snap_in_credit    (snap_in_credit_held),
     .load_req          (load_req),
     .load_tag          (load_tag),
     .load_done         (load_done),
@@ -453,9 +503,38 @@ module cabac_partition #(
     .read_sub1         (test_read_sub[1])
   );
 
+  // port gates
+  assign syn_ready = syntax_in_ready && port_rst_n;
+  assign rate_req_ready = request_in_ready && port_rst_n;
+  assign sub_valid = sub_egress_valid && port_rst_n;
+  assign rate_rsp_valid = result_egress_valid && port_rst_n;
+  assign snap_out_valid = snap_out_held && port_rst_n;
+  assign snap_in_credit = snap_in_credit_held && port_rst_n;
+
+  // open rows, from ROW_START to the last block of the substream
+  assign row_opened = syntax_valid && syntax_ready && (syntax_data[63:58] == 6'h00);
+  assign row_closed = block_valid && block_ready && block_last && closing_block;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      header_second <= 1'b0;
+      closing_block <= 1'b0;
+      open_rows <= 7'd0;
+    end
+    else begin
+      if (block_valid && block_ready && block_head) begin
+        header_second <= !header_second;
+        if (!header_second) begin
+          closing_block <= block_data[31];
+        end
+      end
+      open_rows <= open_rows + 7'(row_opened) - 7'(row_closed);
+    end
+  end
+
   // status
-  assign idle = !syntax_valid && !request_valid && !binarizer_busy && !queue_busy && !coder_busy
-              && !packer_busy && !buffer_busy && !sub_valid && !estimator_busy && !rate_rsp_valid
+  assign idle = (open_rows == 7'd0) && !syntax_valid && !request_valid && !binarizer_busy && !queue_busy && !coder_busy
+              && !packer_busy && !buffer_busy && !sub_egress_valid && !estimator_busy && !result_egress_valid
               && !snapshot_busy && !snap_in_valid_q;
 
   always_ff @(posedge clk) begin
