@@ -80,7 +80,9 @@
       "+test=reset_reg",
       "+test=registers",
       "+test=ring",
-      "+test=row_tags"
+      "+test=row_tags",
+      "+test=reset_edges,ack_in_reset",
+      "+test=start_in_reset,open_row"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,13 +56,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=reset",
+      "+test=backpressure,pricing_load",
+      "+test=reset,reset_ports",
       "+test=narrow",
       "+test=stall",
       "+test=above",
-      "+test=bist",
-      "+test=pricing",
+      "+test=bist,open_row",
+      "+test=pricing,held_beat",
       "+test=errors",
       "+test=emulation",
       "+test=ring",
