@@ -6,7 +6,8 @@ the plan before design work, and rows S1 to S5 in the interface and
 microarchitecture chapters; P1 records a change of plan figures that those
 chapters made. Rows F1 to F7 were found in the layouts and checks of the
 second milestone, and F8 to F11 in release 1.0. Rows E1 to E7 are the review
-of the release 1.1 change, and G1 to G4 of the 1.1 GHz grade. The fixes are in the plan, the interface chapter, the flow
+of the release 1.1 change, G1 to G4 of the 1.1 GHz grade, and H1 to H6
+of the six faults mended in release 1.3. The fixes are in the plan, the interface chapter, the flow
 and the checks, and the last column names the test or run that covers each
 row.
 
@@ -271,10 +272,8 @@ row.
        performed in the first cycle after the core reset reaches each
        partition before it accepts a start, so no partition runs.
      - medium
-     - The interface now states what the RTL does, including the refused
-       start in the third cycle after the reset. The RTL is not changed in
-       release 1.0.1; a host that waits through the core reset writes CONTROL
-       again.
+     - In release 1.0.1 the interface stated what the RTL did, and the RTL
+       was not changed. From release 1.3 such a start is refused (H4).
      - ``cabac_cluster_tb +test=registers`` (one partition busy: STATUS
        0x000100DF, none started)
 
@@ -340,7 +339,7 @@ database used placement-estimated wires.
      - The ECO's own checks run scan shift, four-state reset and BIST on the
        ECO's final netlist, with the chain lengths that the ECO script
        reports.
-     - ``make own-checks-eco``
+     - ``make own-checks-eco`` at commit 0cd47f9
    * - E6
      - The change counted some 250 gates; the spine wires of up to 492 um
        need repeaters, about 430 cells in all.
@@ -407,8 +406,9 @@ RTL. G1 was corrected in the cluster bench for release 1.2.
        pins elsewhere than release 1.1 (the pin placer's result follows the
        netlist), which breaks the drop-in.
      - high
-     - The floorplan copies every signal pin from release 1.1's routed DEF
-       and fails on a pin that either side lacks
+     - The floorplan copies every signal pin from the routed DEF of the
+       cluster that the grade drops in for (release 1.1's, from release 1.3
+       the 995 MHz cluster's) and fails on a pin that either side lacks
        (``flow/cabac_cluster/release_pins.tcl``).
      - the ``[frozen]`` check of ``cabac_cluster_1100`` (ports, pins, pin
        order, outline: 4 of 4)
@@ -425,6 +425,83 @@ RTL. G1 was corrected in the cluster bench for release 1.2.
      - low
      - The hand-off names each level's constraint files per grade.
      - ``make handoff GRADE=1100``
+
+Six faults of the partition and the cluster (release 1.3)
+---------------------------------------------------------
+
+Rows H1 to H6 were found in the RTL of release 1.2 by directed inputs at
+the partition's and the cluster's ports. H1 changes the architecture: the
+partition keeps two shadow copies in place of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Two-beat pricing candidates that overlap on neighbouring lanes kept
+       the rate estimator from going idle, and the shadow retake waited for
+       it, so once a CTU start reached the coder, coding stopped for as
+       long as the pricing traffic lasted (61 of 695 words taken in 50,000
+       cycles).
+     - high
+     - The context array keeps two shadow copies. Every beat accepted at
+       ``rate_req_*`` is tagged with the copy current at that edge, and a
+       retake loads the other copy once no beat, open candidate or snapshot
+       copy still reads it. New candidates are never held for a retake.
+       Results still leave in close order, so a sequence number can be
+       lower than the one before it (interface, Pricing link), and the
+       bench's check of sequence numbers follows the new rule.
+     - ``cabac_partition_tb +test=backpressure,pricing_load``
+   * - H2
+     - A row whose ROW_START and CTU_START had passed and whose further
+       words were held back read ``sts_idle`` 1, so a BIST start was
+       accepted and the row was lost.
+     - high
+     - A count of open rows, from ROW_START leaving the syntax ingress to
+       the last block of the row leaving the substream buffer, holds
+       ``sts_idle`` at 0.
+     - ``cabac_partition_tb +test=bist,open_row``,
+       ``cabac_cluster_tb +test=start_in_reset,open_row``
+   * - H3
+     - A first beat held in the rate ingress behind a full lane buffer was
+       priced against the copy retaken after it was accepted.
+     - medium
+     - The copy is fixed at the port by the tag of H1, and a retake waits
+       for beats in the ingress that read the copy it loads.
+     - ``cabac_partition_tb +test=pricing,held_beat``
+   * - H4
+     - A CONTROL start whose write waited through ``rst_n`` was performed
+       when the idle bits were forced to 1 after the reset, cleared STATUS
+       bit 16 and started no partition (F11).
+     - medium
+     - The idle bits read 0 in reset and until they follow the partitions,
+       so such a start is refused. A start whose handshake overlaps the
+       fall of ``rst_n`` is refused or ended by the reset (interface,
+       Resets).
+     - ``cabac_cluster_tb +test=start_in_reset,open_row``
+   * - H5
+     - After a short ``rst_n``, ``reg_ack`` fell and rose again for the same
+       access, because the acknowledge was gated by the core reset brought
+       into ``reg_clk`` apart from the handshake.
+     - high
+     - The core reset no longer reaches the register port's acknowledge,
+       and the crossing waiver states the handshake's real reset behaviour.
+     - ``cabac_cluster_tb +test=reset_edges,ack_in_reset``
+   * - H6
+     - The registers that drive ``ready`` and ``valid`` took the late copy of
+       the reset, so a port still took or gave a beat at the edge at which
+       the logic behind it was reset.
+     - medium
+     - Every partition port's ``ready`` and ``valid`` are gated by a reset
+       copy of their own, and the merger's ``bs_valid`` by its reset. The
+       interface gives the edges (Link protocol, Resets).
+     - ``cabac_partition_tb +test=reset,reset_ports``,
+       ``cabac_cluster_tb +test=reset_edges,ack_in_reset``
 
 Results
 -------

@@ -417,19 +417,22 @@ clock.
    * - ``rst_n``
      - Resets the partitions, the relay, the merger, the BIST control and
        every register. A partition's ``rst_n`` follows the pin after three
-       ``clk`` cycles. Output links read ``valid`` 0 and input links
-       ``ready`` 0 during the reset, and no beat is transferred at the first
-       five rising edges of ``clk`` at which ``rst_n`` reads 1. A register
-       access that waits for the core is performed and acknowledged after
-       the reset ends.
+       ``clk`` cycles. ``bs_valid`` reads 0 from the cycle after the third
+       rising edge of ``clk`` at which the pin reads 0, and the partitions'
+       ``ready`` and ``valid`` pins from the cycle after the fourth, until
+       the reset ends. No beat is transferred at the first five rising edges
+       at which ``rst_n`` reads 1. A register access that waits for the core
+       is performed and acknowledged after the reset ends, and a BIST start
+       so performed is refused.
    * - ``reg_rst_n``
      - Resets the register port's handshake on both sides of the crossing.
        An access in progress is cancelled without an acknowledge, and a
        write may or may not have been performed. Coding traffic goes on
        unchanged.
 
-During either reset ``reg_ack`` reads 0 from the fifth ``reg_clk`` edge after
-the pin falls. The interface chapter, Resets, gives the outcomes in full,
+During ``reg_rst_n``, ``reg_ack`` reads 0 from the fifth ``reg_clk`` edge
+after the pin falls. ``rst_n`` leaves ``reg_ack`` as it is, so an access is
+acknowledged once. The interface chapter, Resets, gives the outcomes in full,
 and the bench runs of the design review, S5, cover them.
 
 Scan
@@ -478,7 +481,9 @@ BIST runs march C- over all 40 memories, every partition at once, and is
 controlled through the register port.
 
 1. Release ``rst_n`` and leave the syntax and pricing links idle.
-2. Write 1 to bit 0 of CONTROL (0x01).
+2. After ``rst_n`` has risen, write 1 to bit 0 of CONTROL (0x01). A request
+   whose handshake overlaps a core reset is refused or ended by it, and is
+   written again.
 3. Read STATUS (0x02) until bits [15:8], one ``bist_done`` bit for each
    partition, are all 1. Bit 16 set means that a partition was not idle and
    the start was refused.
@@ -576,10 +581,11 @@ the ends of scan chains 0 to 15, which now hold 3,423 flops each.
      - 41.1 ps
      - ``eco-row-tags-1``
 
-``make handoff-eco`` writes the views of the release 1.1 cluster into
-``build/handoff_eco``: the merged GDS, the cluster's LEF, netlist and SPEF,
-the SDC per mode and resolved, the latency reports and the IR maps, with
-the partition's release 1.0.1 views beside them.
+The ECO's make file (``mk/eco.mk``), script, patch and sign-off
+configuration stay in the tree and run at commit 0cd47f9 (tag
+``release-1.2``), where ``make handoff-eco`` wrote the views of the release
+1.1 cluster. From release 1.3 the row tag registers are in the sources, and
+the 995 MHz cluster is built with them from synthesis.
 
 Release 1.2: the 1.1 GHz grade
 ------------------------------
@@ -694,7 +700,7 @@ the period once, in ``cabac_grade_1100.sdc``, which the hand-off copies
 beside them.
 
 To build the grade from a clean checkout: ``make signoff GRADE=1100``
-builds release 1.1's routed cluster first (the grade's frozen reference),
+builds the 995 MHz routed cluster first (the grade's frozen reference),
 then both levels of the grade, signs them off and runs the own checks on
 their netlists and layouts.
 

@@ -14,9 +14,10 @@ of the link's clock where both ``valid`` and ``ready`` are 1. A sender that has
 raised ``valid`` holds ``valid`` and the data unchanged until the beat is
 transferred. A receiver may raise and lower ``ready`` at any time. No link
 accepts a beat while the logic behind it is in reset: ``ready`` and ``valid``
-read 0 during reset. At the partition no beat is transferred at the first two
-rising edges of ``clk`` at which ``rst_n`` reads 1, and one can be transferred
-from the third.
+read 0 during reset. At the partition they read 0 from the cycle after the
+first rising edge of ``clk`` at which ``rst_n`` reads 0, the edge at which the
+partition's logic enters reset. No beat is transferred at the first two rising
+edges at which ``rst_n`` reads 1, and one can be transferred from the third.
 
 The interface fixes which beats cross each link and in which order, not the
 cycles in which they cross. A design that moves the same beats in the same
@@ -96,8 +97,10 @@ Partition ports
    * - ``sts_idle``
      - out
      - 1
-     - no syntax word, queue entry, pricing request, snapshot or substream
-       data is held, and BIST is not running
+     - no row is open, no syntax word, queue entry, pricing request,
+       snapshot or substream data is held, and BIST is not running. A row is
+       open from its ROW_START until the last block of its substream has left
+       on ``sub_*``
    * - ``sts_error``
      - out
      - 3
@@ -462,11 +465,11 @@ the state gives to the bin's value, from ``pLPS = 0.5 * a^pStateIdx`` with
 for value 0 and 1792 for value 1.
 
 A candidate is priced against the shadow copy that is current when its first
-beat is accepted. While a retake of the shadow copy waits, no new candidate is
-accepted unless another candidate is still waiting for beats. Beats arrive in
-order on one link, so refusing the new candidate would then also hold back the
-open candidate's remaining beats, and neither could finish. The candidates
-already accepted finish against the old copy, and the retake waits for them.
+beat is accepted, and all of its bins read that copy. The partition holds two
+shadow copies. A retake loads the copy that is not current and makes it
+current, once no accepted beat and no open candidate still reads that copy.
+New candidates are never held for a retake, so a retake waits only for the
+candidates accepted before the previous retake.
 
 .. list-table:: ``rate_rsp_data``
    :header-rows: 1
@@ -484,12 +487,14 @@ already accepted finish against the old copy, and the retake waits for them.
    * - [23:0]
      - total cost in 1/256 bit, modulo 2^24
 
-The shadow copy is retaken at every CTU start and at the snapshot point after
+A shadow copy is retaken at every CTU start and at the snapshot point after
 CTU 1 of a send row. Its contents are undefined until the first retake after
 ``rst_n``, so a result with sequence number 0 carries no defined cost.
 
 Results leave in the order in which the candidates closed, a candidate
-being closed when its last beat is accepted.
+being closed when its last beat is accepted. A candidate accepted after a
+retake can close before one accepted before it, so a result's sequence number
+can be lower than that of the result before it.
 
 Substream link
 --------------
@@ -735,8 +740,9 @@ stays 0.
 The cycle in which a write is performed lies some ``clk`` cycles after
 ``reg_req`` rises, behind the handshake's synchronizers, and is not visible
 at the ports. A start request whose write can meet the end of traffic
-therefore has a free outcome. With no beat offered on any input link from
-the request until the outcome is read, exactly one of these holds:
+therefore has a free outcome. With no beat offered on any input link and no
+``rst_n`` from the request until the outcome is read, exactly one of these
+holds:
 
 .. list-table:: Outcome of a start request at the end of traffic
    :header-rows: 1
@@ -813,25 +819,31 @@ Resets
 ------
 
 ``rst_n`` alone resets the core: the partitions, the relay, the merger, the
-BIST control and every register. The output links read ``valid`` 0 and the
-input links ``ready`` 0 during the reset, and no beat is transferred at the
-first five rising edges of ``clk`` at which ``rst_n`` reads 1. An access
-on the register port that is waiting for the core is not acknowledged during
-the core reset. It is performed in the first cycles after the reset ends,
-then acknowledged. A CONTROL write that waited so is performed in the first
-cycle after the reset, when the idle bits read 1, so it is not refused. It
-starts no partition either, because the start reaches each partition in the
-second cycle after the partition's ``rst_n`` rises, which is too early for the
-partition to accept it. STATUS then reads bit 16 and every ``bist_done`` as 0,
-and a second CONTROL write starts BIST. The idle bits read 0 in the third
-cycle after the reset, so a start request performed in that cycle is
-refused.
+BIST control and every register. Counting the rising edges of ``clk`` from
+the first at which the pin ``rst_n`` reads 0, ``bs_valid`` reads 0 from the
+cycle after the third edge, and the partitions' ``ready`` and ``valid`` pins
+from the cycle after the fourth, because a partition's ``rst_n`` follows the
+cluster's pin after three ``clk`` cycles. They stay 0 while ``rst_n`` reads 0,
+and no beat is transferred at the first five rising edges of ``clk`` at which
+``rst_n`` reads 1.
+
+STATUS [7:0] reads 0 during the core reset and in the first cycles after it,
+and follows each partition's ``sts_idle`` from the seventh rising edge at
+which ``rst_n`` reads 1. STATUS [16:8] reads 0 after the reset. An access on
+the register port that is waiting for the core is not acknowledged during the
+core reset. It is performed after the reset ends, then acknowledged, so a
+CONTROL write that waited so is refused. A start request whose handshake
+overlaps the fall of ``rst_n`` is either refused or ended by the reset, which
+leaves STATUS bit 16 and every ``bist_done`` at 0. A start request raised
+after ``rst_n`` rises is performed after the idle bits follow the partitions,
+and with no traffic offered it starts all eight.
 
 ``reg_rst_n`` alone resets the register port's handshake on both sides of the
 crossing, without creating a request. An access in progress is cancelled: a
 write may or may not have been performed, and no acknowledge is given. Coding
 traffic goes on unchanged.
 
-During either reset, ``reg_ack`` reads 0 from the fifth ``reg_clk`` edge
-after the reset pin falls. A partition's ``rst_n`` follows the cluster's pin
-after three ``clk`` cycles.
+During ``reg_rst_n``, ``reg_ack`` reads 0 from the fifth ``reg_clk`` edge
+after the reset pin falls. ``rst_n`` does not change ``reg_ack``: an access is
+acknowledged once, and ``reg_ack`` stays 1 until ``reg_req`` falls, whatever
+``rst_n`` does.

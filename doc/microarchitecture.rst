@@ -92,7 +92,8 @@ after CTU_END of CTU 1 of a send row. ``busy`` is 1 while it holds any word.
 behind ``mem_queue_128x64``. The macro's read takes one cycle, so a two-entry
 output register keeps the coder fed at one entry per cycle.
 
-``ctx_array`` holds the 151 live states and the shadow copy in flops.
+``ctx_array`` holds the 151 live states and two shadow copies in flops,
+each copy behind a clock gate of its own.
 
 .. list-table:: ``ctx_array`` ports
    :header-rows: 1
@@ -107,12 +108,15 @@ output register keeps the coder fed at one entry per cycle.
      - initialization of all live states from the tables, 16 per cycle
    * - ``load_en``, ``load_word_idx``, ``load_word``
      - writes four live states from a snapshot word
-   * - ``shadow_take``
-     - copies every live state into the shadow in one cycle
-   * - ``lane_rd_idx[LANES]``, ``lane_rd_state[LANES]``
-     - estimator reads of the shadow, two-cycle pipelined
+   * - ``shadow_take``, ``current_copy``
+     - copies every live state into the copy that is not current, in one
+       cycle
+   * - ``lane_rd_idx[LANES]``, ``lane_rd_copy[LANES]``,
+       ``lane_rd_state[LANES]``
+     - estimator reads of the copy named by each lane, two-cycle pipelined
    * - ``snap_rd_word_idx``, ``snap_rd_word``
-     - snapshot unit's read of a shadow word, registered (one cycle)
+     - snapshot unit's read of a word of the current copy, registered (one
+       cycle)
 
 ``arith_coder`` reads queue entries (``q_valid``, ``q_ready``, ``q_data``)
 and codes them in four stages. A1 reads the context state, with a bypass from
@@ -136,13 +140,17 @@ this cycle), ``out_bytes`` (the first byte in [15:8]), ``out_start`` (a
 substream starts, with ``out_row``) and ``out_end`` (the substream ends after
 these bytes, which hold the flush and alignment bits).
 
-``shadow_ctrl`` grants ``take_req`` with ``take_ack`` and pulses
-``shadow_take`` once the rate estimator shows no open candidate
-(``est_idle``) and the snapshot unit is not copying (``copy_busy``). While
-``take_req`` is 1 it holds ``est_hold``, which stops new candidates unless a
-candidate is still waiting for beats. It counts the CTU column of the shadow
-for the pricing results. The estimator records the lane of each candidate as
-its last beat is accepted and returns results in that order.
+``shadow_ctrl`` keeps the current-copy bit and, for each copy, the sequence
+number and CTU column that it was loaded with. It grants ``take_req`` with
+``take_ack`` and pulses ``shadow_take`` once the rate estimator shows that
+nothing reads the copy that is not current (``copy_open``) and the snapshot
+unit is not copying (``copy_busy``). The grant then flips the current copy.
+Every beat accepted at ``rate_req_*`` is tagged with the current copy at the
+port, before the ingress register, and the candidate's later beats take the
+copy of its first. ``copy_open`` marks a copy while a beat in the ingress, an
+open candidate, a buffered beat or a bin in a lane's first stage reads it.
+The estimator records the lane of each candidate as its last beat is
+accepted and returns results in that order.
 
 ``rate_estimator`` has ``LANES`` instances of ``rate_lane``. Each lane reads
 one state a cycle through its ``lane_rd_idx`` port and adds the bin's cost.
@@ -191,7 +199,8 @@ Widths in brackets; every unit also has ``clk`` and ``rst_n``.
      - in: ``scan_en``, ``rd_idx`` [8], ``wr_en``, ``wr_idx`` [8],
        ``wr_state`` [7], ``init_start``, ``init_qp`` [6], ``init_type`` [2],
        ``load_en``, ``load_word_idx`` [6], ``load_word`` [28],
-       ``shadow_take``, ``lane_rd_idx`` [8*LANES], ``snap_rd_word_idx`` [6];
+       ``shadow_take``, ``current_copy``, ``lane_rd_idx`` [8*LANES],
+       ``lane_rd_copy`` [LANES], ``snap_rd_word_idx`` [6];
        out: ``rd_state`` [7], ``init_busy``, ``lane_rd_state`` [7*LANES],
        ``snap_rd_word`` [28]
    * - ``arith_coder``
@@ -204,9 +213,9 @@ Widths in brackets; every unit also has ``clk`` and ``rst_n``.
        ``out_bytes`` [16], ``out_start``, ``out_row`` [12], ``out_end``,
        ``busy``
    * - ``shadow_ctrl``
-     - in: ``take_req``, ``take_ctu`` [8], ``est_idle``, ``copy_busy``; out:
-       ``take_ack``, ``est_hold``, ``shadow_take``, ``shadow_seq`` [12],
-       ``shadow_ctu`` [8]
+     - in: ``take_req``, ``take_ctu`` [8], ``copy_open`` [2],
+       ``copy_busy``; out: ``take_ack``, ``shadow_take``, ``current_copy``,
+       ``copy_seq`` [24], ``copy_ctu`` [16]
 
 Handshakes between units. ``take_req`` and ``load_req`` are levels held until
 ``take_ack`` or ``load_done`` pulses for one cycle. ``send_req`` is a

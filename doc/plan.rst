@@ -66,9 +66,11 @@ coder reads one entry per cycle in four stages. A1 reads the context state and
 looks up the LPS ranges of both possible next states, A2 updates range and
 state, A3 updates low with the bypass run, and A4 resolves carries. The byte
 packer fills the two halves of the substream buffer, which the top drains as
-blocks. The rate estimator prices candidates against a shadow copy of the
-contexts, one bin per lane per cycle, and each result carries the sequence
-number and CTU column of the copy that priced it. The snapshot unit copies the shadow into
+blocks. The rate estimator prices candidates against one of two shadow
+copies of the contexts, one bin per lane per cycle, and each result carries
+the sequence number and CTU column of the copy that priced it. A retake loads
+the copy that no candidate reads, so it never waits for candidates that
+overlap. The snapshot unit copies the current shadow into
 the outgoing macro after CTU 1 of a send row, sends it to the next partition,
 and loads the incoming one at the start of a sync row.
 
@@ -88,7 +90,8 @@ Context states and snapshots
 The Main-profile tool set of the interface chapter uses 151 context variables.
 This is the standard's count for the enabled syntax elements (ITU-T H.265,
 clause 9.3.2.2), with transform skip and transquant bypass disabled. Each state
-has 7 bits, so the live array and the shadow copy hold 1,057 flops each.
+has 7 bits, so the live array and each of the two shadow copies hold 1,057
+flops.
 
 A snapshot packs four states to a 28-bit word, so 151 states fill 38 words and
 leave one slot unused. A move counts from the first read of the outgoing macro
@@ -594,34 +597,30 @@ Margins
 The 1.1 GHz grade
 -----------------
 
-The grade is release 1.1's design closed at a core clock of 0.909 ns
-(1.1 GHz), for an encoder whose pipeline runs 10% faster, as a drop-in for
-the 995 MHz cluster. Everything else in this plan holds for it; this section
+The grade is the 995 MHz design, row tag registers included, closed at a
+core clock of 0.909 ns (1.1 GHz), for an encoder whose pipeline runs 10%
+faster, as a drop-in for the 995 MHz cluster. Everything else in this plan holds for it; this section
 gives what differs and how each figure of the grade is derived.
 
 What is built
 ~~~~~~~~~~~~~
 
-* Function: release 1.1's, the sources with ``eco/row_tags.patch`` applied
-  to a copy (``make eco-source``). The grade is built from synthesis at both
-  levels, so the row tag registers are synthesized, placed, clocked and
-  scanned with the rest of the top. No RTL change is planned; one would be a
-  patch of the grade's own, applied to a copy as the ECO's is, taken only
-  when the paths of a recorded run show a cause that no implementation change
-  can fix.
-* Outlines: the partition keeps release 1.0.1's die of 106.272 x 106.380 um
-  (the floorplan takes the core of 104.112 x 104.220 um from
-  ``PARTITION_CORE`` in place of the netlist's area), so the cluster's
-  floorplan gives release 1.1's die of 520.56 x 259.74 um.
+* Function: the sources, the same RTL as the 995 MHz design. Both levels
+  are built from synthesis.
+* Outlines: the partition keeps the 995 MHz partition's core, which the
+  floorplan reads from that partition's floorplan log (``PARTITION_CORE``)
+  in place of the netlist's area, so the cluster's floorplan gives the
+  995 MHz cluster's die.
 * Pins: the cluster's floorplan copies every signal pin's layer, shape and
-  place from release 1.1's routed DEF (``flow/cabac_cluster/release_pins.tcl``);
-  the sign-off command's ``[frozen]`` table of ``cabac_cluster_1100`` holds
-  ports, pins, pin order and outline against that DEF. Bumps, the PLL
-  keep-out and the 17 scan chains are those of the release.
+  place from the 995 MHz cluster's routed DEF
+  (``flow/cabac_cluster/release_pins.tcl``); the sign-off command's
+  ``[frozen]`` table of ``cabac_cluster_1100`` holds ports, pins, pin order
+  and outline against that DEF. Bumps, the PLL keep-out and the 17 scan
+  chains are those of the 995 MHz cluster.
 * Make: ``GRADE=1100`` on any target builds the grade in folders of its own
   (``build/cabac_partition_1100``, ``build/cabac_cluster_1100``,
   ``build/checks_1100``, ``build/signoff/*_1100``); without it make builds
-  the 995 MHz releases, whose files are unchanged.
+  the 995 MHz design, whose files are unchanged.
 
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
