@@ -444,3 +444,12 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - as the configurations' earlier runs
+   * - `faults-h-1 <faults-h-1.rst>`_
+     - both levels, RTL
+     - function checks of the six mends
+     -
+     -
+     -
+     -
+     -
+     - 12,338 partition outline at synthesis

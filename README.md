@@ -55,46 +55,47 @@ memories are estimates.
 
 Release 1.0.1 is the 995 MHz partition and cluster. Release 1.1 adds four
 read-only row tag registers to that cluster, as an ECO on its routed
-database (`eco/`). Release 1.2 adds the 1.1 GHz speed grade, release 1.1's
-design built from synthesis at 0.909 ns as a drop-in for it
-(`make GRADE=1100`), and corrects the cluster bench's `registers` run for
-all releases (design review, G1).
+database. Release 1.2 adds the 1.1 GHz speed grade, release 1.1's design
+built from synthesis at 0.909 ns as a drop-in for it, and corrects the
+cluster bench's `registers` run for all releases (design review, G1).
+These five configurations are signed off under the release bars, at commit
+0cd47f9 (tag `release-1.2`), in the runs of `runs/release-1.2-runs.rst`,
+and the table's figures are theirs.
 
-All five configurations are signed off under the release bars, at commit
-0cd47f9 (tag `release-1.2`), in the runs of `runs/release-1.2-runs.rst`:
-`make -k signoff RELEASE=1` and `make -k signoff GRADE=1100 RELEASE=1`
-from fresh clones with empty build folders, which rebuilt every GDS with
-the checksums of the earlier builds.
-In the 995 MHz call the kernel's out-of-memory killer stopped release 1.1's
-cluster run, beside two other cluster runs, so its verdict and exact IR
-come from a second call on the same build.
+The sources on main are release 1.3, not yet laid out. They hold the row tag
+registers, so the 995 MHz cluster is built with them from synthesis, and the
+grade drops in for that cluster. The ECO's make file, script, patch and
+sign-off configuration (`mk/eco.mk`, `eco/`, `signoff/cabac_cluster_eco.toml`)
+stay in the tree outside the build and CI, and run at commit 0cd47f9.
+Release 1.3 mends six faults of release 1.2 (design review, H1 to H6), each
+with a bench test that fails on release 1.2's RTL and passes on the mended
+RTL (`runs/faults-h-1.rst`):
+
+* overlapping pricing candidates held the shadow retake, so coding stopped
+  for as long as they lasted; the partition now keeps two shadow copies;
+* `sts_idle` read 1 while a row was open before its first bin, so a BIST
+  start was accepted and the row was lost;
+* a first beat held in the pricing ingress was priced against a copy
+  retaken after it was accepted;
+* a CONTROL write that waited through the core reset cleared STATUS bit 16
+  and started no BIST (F11); it is now refused;
+* after a short core reset, `reg_ack` could fall and rise again for the
+  same access;
+* a link port could still take or give a beat at the edge at which the
+  core reset resets the logic behind it.
 
 Open:
 
-* The 995 MHz releases have no single clean call of record (above); the
-  next one runs the two calls one after the other.
+* Release 1.3 has no layout of record yet: the 995 MHz cluster with its row
+  tags and the 1.1 GHz grade are to be laid out and signed off from the
+  sources. The mended partition synthesizes to 35,779 cells (33,473
+  before), so its outline at the planned 53% utilization grows past the
+  die-area goal of 11,306 um2.
 * DRC reads a sample of windows, and 47% to 69% of each cluster's die has
-  not been read by any draw. Seeds 2 to 4 of the grade's cluster and of
-  release 1.1's were not run (`runs/drc-draws-3.rst`).
+  not been read by any draw (`runs/drc-draws-3.rst`).
 * The figures that rest on the memories' typical-only views, their assumed
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
-* Six faults of the partition and the cluster are known and not yet
-  mended. The partition bench tests the first three and the partition's
-  side of the last, and the cluster bench the second and the last three,
-  in runs that fail until they are mended (`signoff/pending`):
-  * overlapping pricing candidates hold the shadow retake, so coding stops
-    for as long as they last;
-  * `sts_idle` reads 1 while a row is open before its first bin, so a BIST
-    start is accepted and the row is lost;
-  * a first beat held in the pricing ingress is priced against a copy
-    retaken after it was accepted;
-  * a CONTROL write that waits through the core reset clears STATUS bit 16
-    and starts no BIST (design review, F11);
-  * after a short core reset, `reg_ack` can fall and rise again for the
-    same access;
-  * a link port can still take or give a beat at the edge at which the
-    core reset resets the logic behind it.
 
 ## Building
 
@@ -105,16 +106,15 @@ flow and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the test command (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks of both levels, and the bench of the release 1.1 design; the partition through global placement with its floorplan and scan check and its equivalence with the RTL; the early constraint checks of both levels (the cluster on a synthesis with the partition as a black box); the four-state reset checks; and for each grade its lock and design checks, and a check that its committed design descriptions are what `designs/grade.py` writes |
+| `make -j3 ci` | the test command (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks of both levels; the partition through global placement with its floorplan and scan check and its equivalence with the RTL; the early constraint checks of both levels (the cluster on a synthesis with the partition as a black box); the four-state reset checks; and for each grade its lock and design checks, and a check that its committed design descriptions are what `designs/grade.py` writes |
 | `make place`, `make route`, `make eco`, `make gds`, `make views` | the partition through one stage; the ECO stage repairs the routed database on its extracted wires and reroutes only the touched nets; LEF and timing views one corner a session |
 | `make cluster-place`, `make cluster-route`, `make cluster-eco`, `make cluster-gds` | the cluster through one stage |
-| `make signoff` | the 995 MHz releases (with `GRADE=1100`, the grade): every level from synthesis to GDS and the release 1.1 ECO, the sign-off command on each configuration in phases (`--record` by default, the release bars with `RELEASE=1`), and the project's own checks on the final netlists and layouts; outside CI |
-| `make eco-route`, `make eco-gds`, `make signoff-cluster-eco`, `make own-checks-eco` | the release 1.1 ECO: the patched copy of the sources and its synthesis, the ECO script on the released routed cluster, its sign-off with the `[frozen]` table, and the own checks on its netlist and layout |
-| `make ... GRADE=1100` | any target for the 1.1 GHz grade, in folders of its own (`build/*_1100`); `make signoff GRADE=1100` builds release 1.1's routed cluster (the grade's frozen reference), then both levels of the grade, signs them off (`--record`) and runs the own checks, with the layout checks beside the partition's sign-off and the exact IR run after the cluster's; `make handoff GRADE=1100` writes `build/handoff_1100` |
-| `make grade-designs GRADE=1100` | writes the grade's design descriptions, `designs/*_1100.json`, from the grade's period and release 1.1's patched sources; they are committed with the generator |
-| `make row-tags-netlist` | the patched bench's row tag run on a final cluster netlist (`ROW_TAG_CLUSTER_NETLIST`, release 1.1's by default), which must fail on release 1.0.1's |
+| `make signoff` | the 995 MHz releases (with `GRADE=1100`, the grade): every level from synthesis to GDS, the sign-off command on each configuration in phases (`--record` by default, the release bars with `RELEASE=1`), and the project's own checks on the final netlists and layouts; outside CI |
+| `make ... GRADE=1100` | any target for the 1.1 GHz grade, in folders of its own (`build/*_1100`); `make signoff GRADE=1100` builds the 995 MHz routed cluster (the grade's frozen reference), then both levels of the grade, signs them off (`--record`) and runs the own checks, with the layout checks beside the partition's sign-off and the exact IR run after the cluster's; `make handoff GRADE=1100` writes `build/handoff_1100` |
+| `make grade-designs GRADE=1100` | writes the grade's design descriptions, `designs/*_1100.json`, from the grade's period and the 995 MHz design descriptions; they are committed with the generator |
+| `make row-tags-netlist` | the bench's row tag run on a final cluster netlist (`ROW_TAG_CLUSTER_NETLIST`, the 995 MHz cluster's by default), which must fail on a synthesis of the cluster without the row tag registers |
 | `make mutant-proofs` | the proofs of the mutant survivors, with their control patches |
-| `make handoff`, `make handoff-eco` | the hand-off views of the final build in `build/handoff/` (release 1.1: `build/handoff_eco/`) with their manifest: both levels' GDS, the partition's LEF and Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, clock latency reports and the IR maps at both loads |
+| `make handoff` | the hand-off views of the final build in `build/handoff/` with their manifest: both levels' GDS, the partition's LEF and Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, clock latency reports and the IR maps at both loads |
 | `make flat-timing` | setup and hold across the hierarchy at SS and FF, with every partition's SPEF under its instance; fails on a net without parasitics that no stated rule explains |
 | `make ir-exact` | static IR drop of the top's routed grid and eight copies of the partition's, solved flat per rail at 1.25 times peak, at the specification's load and at the conservative load, with maps per rail and the worst drop per placement |
 | `make ir-grid` | the top's grid alone, each partition a sink at its pins |
