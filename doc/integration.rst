@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``cabac_cluster`` is delivered as a hard block of 520.56 x 259.74 um in ASAP7.
+``cabac_cluster`` is delivered as a hard block of 538.92 x 269.46 um in ASAP7.
 It holds eight placements of the hardened partition ``cabac_partition``
 (P0 to P7) and 40 memory macros, five in each partition. It runs on the core
 clock ``clk`` at 995 MHz and the register-port clock ``reg_clk`` at 100 MHz,
@@ -98,19 +98,19 @@ inset by 4.32 um on every side.
      - y
      - Orientation
    * - P7, P6, P5, P4 (south row)
-     - 4.536, 121.608, 292.68, 409.752
+     - 4.452, 126.18, 301.86, 423.588
      - 4.32
      - R180
    * - P0, P1, P2, P3 (north row)
-     - 31.536, 148.608, 265.68, 382.752
-     - 140.94
+     - 31.44, 153.168, 274.896, 396.576
+     - 145.8
      - R0
    * - PLL keep-out
-     - 230.28 to 290.28
+     - 239.46 to 299.46
      - 0 to 40.0
      -
 
-Each partition is 106.272 x 106.380 um, and the positions give its lower
+Each partition is 110.916 x 111.240 um, and the positions give its lower
 left corner. The cluster places no cells, routes no wires and runs no straps
 inside the keep-out, which is left open in the abstract for the PLL. Signals
 route up to M7, and M8 and M9 carry the supply straps only.
@@ -453,24 +453,24 @@ to the next, so a chain of odd length returns the shifted bit inverted.
      - Clock
      - Flops
      - Returns
-   * - 0, 2, ..., 14
+   * - 0 to 13, 15
      - ``scan_in[c]``, ``scan_out[c]``
      - ``clk``
-     - 3,416
+     - 3,934
      - as shifted in
-   * - 1, 3, ..., 15
-     - ``scan_in[c]``, ``scan_out[c]``
+   * - 14
+     - ``scan_in[14]``, ``scan_out[14]``
      - ``clk``
-     - 3,417
+     - 3,933
      - inverted
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
-     - 81
+     - 79
      - inverted
 
-A full load of the longest chain takes 3,417 cycles, 34.2 us. The lengths
-are those of the build's placement (``cluster-route-2``), and
+A full load of the longest chain takes 3,934 cycles, 39.3 us. The lengths
+are those of the 995 MHz build's placement (``release-1.3-runs``), and
 ``make scan-check-cluster`` shifts through all 17 chains of its routed
 netlist.
 

@@ -325,6 +325,13 @@ The channels are 40 rows (10.8 um), the spine 112 rows and the north strip
 30 rows. The gap between P6 and P5 is the 60 um keep-out plus 2.4 um on each
 side.
 
+Release 1.3 moves the outlines for design review H1, whose second shadow
+copy adds 1,022 registers. By the same rules the partition's 35,779 cells
+(5,099.0 um2) and its macros give a core of 108.756 x 109.080 um, a partition
+of 110.916 x 111.240 um (0.0123 mm2) and a top of 538.92 x 269.46 um
+(0.1452 mm2). Both lie past the die-area goals of 11,306 and 135,211 um2,
+which stand in ``signoff/pending`` with their figures.
+
 Top
 ~~~
 
@@ -528,12 +535,12 @@ global placement, and no chain ends on a synchronizer's first stage.
      - Content
    * - partition
      - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
-     - one chain per vertical strip of the partition, 827 or 828 flops each
+     - one chain per vertical strip of the partition, 955 or 956 flops each
    * - top, ``clk``
      - 16 (``scan_in[15:0]``)
      - chain c passes through chains 4(c mod 2) to 4(c mod 2) + 3 of
        partition c / 2, and then through half of the top's own ``clk``
-       registers nearest that partition, 3,416 or 3,417 flops
+       registers nearest that partition, 3,933 or 3,934 flops
    * - top, ``reg_clk``
      - 1 (``scan_in[16]``)
      - the register port's ``reg_clk`` registers alone
