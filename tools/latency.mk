@@ -18,7 +18,7 @@ LATENCY_CELLS := $(wildcard $(LATENCY_KIT)/asap7sc7p5t_*.v) $(LATENCY_KIT)/empty
 LATENCY_MACROS := $(wildcard sim/*.sv)
 LATENCY_PACKAGES := model/cabac_model_pkg.sv tb/cabac_stimulus_pkg.sv tb/cabac_check_pkg.sv tb/cabac_link_pkg.sv
 LATENCY_PARTITION_BENCH := $(LATENCY_PACKAGES) tb/cabac_partition_tb.sv tb/bin_queue_probe.sv
-LATENCY_CLUSTER_BENCH := $(LATENCY_PACKAGES) tb/cabac_cluster_tb.sv tb/snapshot_probe.sv
+LATENCY_CLUSTER_BENCH := $(LATENCY_PACKAGES) tb/cabac_row_tag_monitor.sv tb/cabac_cluster_tb.sv tb/snapshot_probe.sv
 LATENCY_RUN = timeout $(LATENCY_TIME_LIMIT) $(SIMULATION_RUN) --seed $(LATENCY_SEED) --threads $(LATENCY_THREADS) \
 	--build-threads $(LATENCY_THREADS)
 
