@@ -453,3 +453,12 @@ violations stand in the DRC column until a deck has run.
      -
      -
      - 12,338 partition outline at synthesis
+   * - `release-1.3-runs <release-1.3-runs.rst>`_
+     - both grades, fresh clones of c4ceec0 and a84bb59
+     - sign-off, SIGNOFF OPEN on each (die-area goals pending)
+     - +2.3 (grade's cluster)
+     - 0
+     - +7.3 (995 MHz partition)
+     -
+     - 0 beyond stock
+     - 12,338 and 145,217

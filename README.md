@@ -16,58 +16,47 @@ The specification is in `doc/` (reStructuredText): the plan, the interface
 (every port, word format, register and reset outcome), the microarchitecture,
 the workload derivation, the design review and the integration notes.
 
-| Target | Limit | Release 1.0.1 | Release 1.1 (ECO) | Release 1.2 (1.1 GHz grade) |
-|---|---|---|---|---|
-| Core clock, partition | 995 MHz at SS with 5% OCV (grade: 1.1 GHz) | setup +41.2 ps, hold +7.2 ps | same partition | setup +32.3 ps, hold +8.1 ps at 0.909 ns |
-| Core clock, cluster | same | setup +38.2 ps, hold +7.5 ps | setup +36.4 ps, hold +6.3 ps | setup +25.6 ps, hold +12.9 ps at 0.909 ns |
-| Cluster across the hierarchy | setup and hold met flat | SS +56.8 / +22.6 ps, FF +301.4 / +7.1 ps | SS +56.8 / +22.6 ps, FF +293.2 / +6.1 ps | SS +40.1 / +29.1 ps, FF +232.0 / +5.7 ps |
-| Outline, partition | at most 11,306 um2 | 11,305.2 um2 (106.272 x 106.380 um) | same | same outline |
-| Outline, cluster | at most 135,211 um2 | 135,210.3 um2 (520.56 x 259.74 um) | same, frozen | same; ports, pins and pin order frozen to release 1.1's |
-| Partition cells | about 27,000 planned | 33,468 with `LANES` 2 (plan corrected to about 33,000) | same | 33,427 |
-| Top cells of its own | about 10,000 planned | 5,910 | 6,283, and 608 added by the ECO | 6,282 |
-| ECO | no start cell moved or removed | | 608 added, 0 moved, 0 removed, 0 resized, 980 nets rerouted | none, built from synthesis |
-| Partition utilization | 53%, near square | 53% at the floorplan, 59.1% placed | same | 53.0%, 59.3% placed |
-| Top channels | at most 12 um | 10.8 um | 10.8 um | 10.8 um |
-| SLVT share | at most 35% of cells | partition 3.5%, top 10.4% | top 6.5% | partition 4.6%, top 10.0% |
-| Static IR drop, partition | 0.4% at peak | 0.32% at 40.86 mW | same | 0.36% at 45.10 mW |
-| Static IR drop, top | 2.0% at peak | 1.57% at 331.26 mW | 1.57% at 331.42 mW | 1.73% at 365.98 mW |
-| Static IR drop, both levels | 3.0% at 1.25 times peak | VDD 2.429%, VSS 2.109% (conservative load); 1.133%, 1.200% (specification's) | VDD 2.430%, VSS 2.110%; 1.133%, 1.200% | VDD 2.696%, VSS 2.305%; 1.220%, 1.321% |
-| Power | none stated (grade: goals 48 and 385 mW) | partition 40.86 mW, cluster 331.26 mW as the sign-off command counts them; 24.15 and 197.54 mW at the specification's load | cluster 331.42 mW | partition 45.10 mW, cluster 365.98 mW; 26.71 and 218.85 mW at the specification's load |
-| Throughput | 275 pixels per kcycle a partition, 2,000 the cluster | 396 and 3,158 | 3,158 | 396 and 3,158 |
-| Snapshot move | at most 54 cycles | 42 cycles on RTL and final netlists | 42 cycles | 42 cycles |
-| Same-context bins | one a cycle | 320 bins in 320 cycles | same partition | 320 in 320 |
-| Row tag registers | read as the interface specifies | none | the patched bench's `row_tags` run passes on the final netlist and fails on release 1.0.1's | passes on the grade's final netlist |
-| Function benches | every run passes | all pass | all pass | all pass |
-| Coverage, mutants | the sign-off command's bars | partition 99.6% of lines, 96.7% of mutants; cluster 99.3% of lines, 90.0% of mutants | 99.3% of lines, 90.0% of mutants | partition 99.6%, 96.7%; cluster 99.3%, 90.0% |
-| Clock tree, partition | slew at most 60 ps at TT | 24.3 ps; latency 256 ps, skew 19.6 ps | same | 24.2 ps; 259 ps, 15.9 ps |
-| Clock tree, cluster | slew at most 60 ps at TT | 23.4 ps; latency 566 ps, skew 32.7 ps | 40.4 ps; 568 ps, 41.1 ps | 19.4 ps; 581 ps, 15.8 ps |
-| Scan | 8 chains a partition, 17 at the top | 8 of 827 or 828 flops; 16 of 3,416 or 3,417 and one of 81; every chain shifts | 16 of 3,423 and one of 81 | 8 of 827 or 828; 16 of 3,422 or 3,423 and one of 81 |
-| Memory BIST | all 40 macros on the final netlist | all 40 pass; five planted faults each reported at its memory | same | same |
-| DRC | no class beyond a stock block's | 0 beyond the stock rules; 90 of the partition's 121 windows and 729 of the cluster's 1,378 read | 0 beyond the stock rules; its default draw and seed 1 read 426 of 1,378 windows, 123 of the 184 that hold its changes | 0 beyond the stock rules; partition 104 of 121 over thirteen draws, cluster 435 of 1,378 over two |
+| Target | Limit | Release 1.3, 995 MHz | Release 1.3, 1.1 GHz grade |
+|---|---|---|---|
+| Core clock, partition | 995 MHz at SS with 5% OCV (grade: 1.1 GHz) | setup +47.4 ps, hold +7.3 ps | setup +25.3 ps, hold +10.6 ps at 0.909 ns |
+| Core clock, cluster | same | setup +16.7 ps, hold +12.1 ps | setup +2.3 ps, hold +12.2 ps at 0.909 ns |
+| Cluster across the hierarchy | setup and hold met flat | SS +44.0 / +23.3 ps, FF +263.8 / +7.3 ps | SS +27.5 / +25.3 ps, FF +201.4 / +10.7 ps |
+| Outline, partition | at most 11,306 um2 | 12,338.3 um2 (110.916 x 111.240 um), missed, pending | same outline, missed, pending |
+| Outline, cluster | at most 135,211 um2 | 145,217.4 um2 (538.92 x 269.46 um), missed, pending | same; ports, pins and pin order frozen to the 995 MHz cluster's |
+| Partition cells | about 27,000 planned | 35,774 with `LANES` 2 (plan corrected to about 33,000 before the second shadow copy) | 35,908 |
+| Top cells of its own | about 10,000 planned | 6,255, row tag registers included | 6,274 |
+| Partition utilization | 53%, near square | 53% at the floorplan, 59.3% placed | 52.8% at the kept outline |
+| Top channels | at most 12 um | 10.8 um | 10.8 um |
+| SLVT share | at most 35% of cells | partition 4.6%, top 9.2% | partition 3.6%, top 8.9% |
+| Static IR drop, partition | 0.4% at peak | 0.32% at 40.90 mW | 0.36% at 45.09 mW |
+| Static IR drop, top | 2.0% at peak | 1.62% at 331.89 mW | 1.79% at 365.82 mW |
+| Static IR drop, both levels | 3.0% at 1.25 times peak | VDD 2.360%, VSS 2.136% (conservative load); 1.294%, 1.177% (specification's) | VDD 2.611%, VSS 2.369%; 1.286%, 1.220% |
+| Power | none stated (grade: goals 48 and 385 mW) | partition 40.90 mW, cluster 331.89 mW as the sign-off command counts them; 24.19 and 198.18 mW at the specification's load | partition 45.09 mW, cluster 365.82 mW |
+| Throughput | 275 pixels per kcycle a partition, 2,000 the cluster | 396 and 3,157 | 396 and 3,157 |
+| Snapshot move | at most 54 cycles | 42 cycles on the final netlists | 42 cycles |
+| Same-context bins | one a cycle | 320 bins in 320 cycles | 320 in 320 |
+| Row tag registers | read as the interface specifies | the bench's `row_tags` run passes on the final netlist and fails on a cluster without the registers | passes on the grade's final netlist and fails without the registers |
+| Function benches | every run passes | all pass, the six fault runs of issue 30 included | all pass |
+| Coverage, mutants | the sign-off command's bars | partition 99.6% of lines, 100% of mutants; cluster 99.3% of lines, 90.0% of mutants | same |
+| Clock tree, partition | slew at most 60 ps at TT | 24.5 ps; latency 317 ps, skew 24.3 ps | 24.8 ps; 293 ps, 24.0 ps |
+| Clock tree, cluster | slew at most 60 ps at TT | 22.7 ps; latency 638 ps, skew 17.4 ps | 23.6 ps; 693 ps, 22.2 ps |
+| Scan | 8 chains a partition, 17 at the top | 8 of 955 or 956 flops; 16 of 3,933 or 3,934 and one of 79; every chain shifts | 8 of 955 or 956; 16 of 3,932 to 3,934 and one of 79 |
+| Memory BIST | all 40 macros on the final netlist | all 40 pass; five planted faults each reported at its memory | same |
+| DRC | no class beyond a stock block's | 0 beyond the stock rules; 36 of the partition's 144 windows and 292 of the cluster's 1,458 read | 0 beyond the stock rules, the same share read |
 
-Every figure comes from the runs of record of release 1.2 at commit 0cd47f9
-(`runs/release-1.2-runs.rst`), from the sign-off command and the own
-checks, except the DRC windows, which are counted over the draws of
-`runs/drc-draws-1.rst` to `runs/drc-draws-3.rst`. Figures that involve the
-memories are estimates.
+Every figure comes from the runs of record of release 1.3
+(`runs/release-1.3-runs.rst`): the sign-off command and the own checks on
+the 995 MHz build of commit c4ceec0, signed off again at 0c8626f, and on the
+grade's build of commit a84bb59, its cluster signed off again at 0c8626f.
+Figures that involve the memories are estimates. The figures of releases
+1.0.1 to 1.2 are in `runs/release-1.2-runs.rst`.
 
 ## Status
 
-Release 1.0.1 is the 995 MHz partition and cluster. Release 1.1 adds four
-read-only row tag registers to that cluster, as an ECO on its routed
-database. Release 1.2 adds the 1.1 GHz speed grade, release 1.1's design
-built from synthesis at 0.909 ns as a drop-in for it, and corrects the
-cluster bench's `registers` run for all releases (design review, G1).
-These five configurations are signed off under the release bars, at commit
-0cd47f9 (tag `release-1.2`), in the runs of `runs/release-1.2-runs.rst`,
-and the table's figures are theirs.
-
-The sources on main are release 1.3, not yet laid out. They hold the row tag
-registers, so the 995 MHz cluster is built with them from synthesis, and the
-grade drops in for that cluster. The ECO's make file, script, patch and
-sign-off configuration (`mk/eco.mk`, `eco/`, `signoff/cabac_cluster_eco.toml`)
-stay in the tree outside the build and CI, and run at commit 0cd47f9.
-Release 1.3 mends six faults of release 1.2 (design review, H1 to H6), each
+Release 1.3 is the design on main. It holds the four read-only row tag
+registers in the sources, so the 995 MHz cluster is built with them from
+synthesis, and the 1.1 GHz grade (`make GRADE=1100`) drops in for that
+cluster. It mends six faults of release 1.2 (design review, H1 to H6), each
 with a bench test that fails on release 1.2's RTL and passes on the mended
 RTL (`runs/faults-h-1.rst`):
 
@@ -84,15 +73,30 @@ RTL (`runs/faults-h-1.rst`):
 * a link port could still take or give a beat at the edge at which the
   core reset resets the logic behind it.
 
+Both configurations were laid out once from synthesis and run through the
+sign-off command and the own checks (`runs/release-1.3-runs.rst`). Release
+1.3 is not signed off: the sign-off command reads SIGNOFF OPEN on all four
+configurations, with every check passed but the die-area goals, which stand
+in `signoff/pending`. The second shadow copy adds 1,022 registers, and at
+the plan's 53% utilization the partition's outline is 12,338 um2 against
+11,306 and the cluster's 145,217 um2 against 135,211. Timing, IR drop,
+throughput, the snapshot move and the same-context bin rate meet their
+targets at both grades.
+
+The ECO of release 1.1 is out of the build and CI. Its make file, script,
+patch and sign-off configuration (`mk/eco.mk`, `eco/`,
+`signoff/cabac_cluster_eco.toml`) stay in the tree and run at commit 0cd47f9
+(tag `release-1.2`), where releases 1.0.1 to 1.2 are signed off under the
+release bars (`runs/release-1.2-runs.rst`).
+
 Open:
 
-* Release 1.3 has no layout of record yet: the 995 MHz cluster with its row
-  tags and the 1.1 GHz grade are to be laid out and signed off from the
-  sources. The mended partition synthesizes to 35,779 cells (33,473
-  before), so its outline at the planned 53% utilization grows past the
-  die-area goal of 11,306 um2.
-* DRC reads a sample of windows, and 47% to 69% of each cluster's die has
-  not been read by any draw (`runs/drc-draws-3.rst`).
+* The die-area goals of both levels at both grades (above).
+* DRC reads a sample of windows. Release 1.3's layouts were read by the
+  sign-off command's default draw alone (a quarter of the partition's
+  windows and a fifth of the cluster's); no further seed was run.
+* The hand-off views of release 1.3 (`make handoff`) were written on the
+  995 MHz build only, and the grade's were not written.
 * The figures that rest on the memories' typical-only views, their assumed
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
@@ -139,7 +143,8 @@ everything that is specific to one tool.
 | 1.0.1 | 7b50f47 (tag `release-1.0.1`) | `signoff-clean-3` |
 | 1.1 | 7b50f47 (tag `release-1.1`), with the ECO of `eco/` | `signoff-clean-3`, `eco-row-tags-1` |
 | 1.2: the grade, and the corrected bench for all | 0cd47f9 (tag `release-1.2`) | `release-1.2-runs`; the grade's closure in `grade-1100-closure-1` |
+| 1.3: the six faults mended, the row tags from synthesis | 0c8626f and later on main, not signed off (die area) | `release-1.3-runs`, `faults-h-1` |
 
 Release 1.2 keeps the layouts of releases 1.0.1 and 1.1: its build gave
-their GDS checksums. The table's figures are those of `release-1.2-runs`,
-which equal the earlier runs' figures where the design is the same.
+their GDS checksums. The table's figures are those of release 1.3
+(`release-1.3-runs`).
