@@ -166,6 +166,13 @@ halves are full.
 receives the next snapshot into the incoming macro, and on ``load_req``
 checks the tag and writes the words into the live array.
 
+The partition registers ``rst_n`` twice. ``local_rst_n`` resets the units,
+and ``port_rst_n``, which has no other load, gates the ``ready`` and
+``valid`` outputs of every port and ``snap_in_credit``, so that they read 0
+in the cycle in which the units enter reset. ``open_rows`` counts the rows
+between a ROW_START leaving the syntax ingress and the last block of its
+substream leaving the substream buffer, and ``sts_idle`` needs it at 0.
+
 ``partition_bist`` runs march C- over the five macros through their wrappers'
 test ports, one macro after another.
 
