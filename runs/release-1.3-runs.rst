@@ -181,8 +181,9 @@ The sign-off command's figures:
 
 The mutant proofs ran beside the 995 MHz partition's sign-off
 (``mutants: 14 passed, 0 failed``). ``make handoff`` on clone a's build
-wrote 47 files (304.3 MB), with the manifest noting the modified work tree
-of the ECO script above and the recorded figures.
+wrote 47 files (304.3 MB), and ``make handoff GRADE=1100`` on clone d's 49
+files (305.9 MB), each manifest noting its modified work tree (the recorded
+figures, and in clone a the ECO script above).
 
 Not run: DRC draws beyond the sign-off command's default one (36 of the
 partition's 144 windows and 292 of the cluster's 1,458 read), the mutant

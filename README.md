@@ -95,8 +95,6 @@ Open:
 * DRC reads a sample of windows. Release 1.3's layouts were read by the
   sign-off command's default draw alone (a quarter of the partition's
   windows and a fifth of the cluster's); no further seed was run.
-* The hand-off views of release 1.3 (`make handoff`) were written on the
-  995 MHz build only, and the grade's were not written.
 * The figures that rest on the memories' typical-only views, their assumed
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
