@@ -48,7 +48,16 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize -effort medium -stages $out_dir/stages
+# SYNTH_CLOCK_GATING=1 puts enabled registers behind clock gates of the library: ASAP7
+# has no flip-flop with an enable pin, so a register that holds its word costs a
+# multiplexer on each bit, where a gate serves the whole word. A weight of power turns
+# gating on and chooses the gates by the activity of the registers; the register
+# policy keep still pairs every register with the source's
+set weight {}
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+    set weight {-power 1}
+}
+synthesize -effort medium {*}$weight -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 write_netlist $out_dir/synth.v
