@@ -47,15 +47,17 @@ LAYOUT_SCRIPTS = flow/setup.tcl flow/floorplan.tcl flow/scan.tcl
 PARTITION_SDC = $(PARTITION_FUNC_SDC) constraints/cabac_partition_common.sdc $(GRADE_SDC)
 CLUSTER_SDC = $(CLUSTER_FUNC_SDC) $(CLUSTER_COMMON_SDC) $(GRADE_SDC)
 
-# partition: synthesis
-$(PARTITION)/synth.inputs: private STAMP_SETTINGS = LANES=$(LANES)
+# partition: synthesis, with the enabled registers behind clock gates (the die-area
+# goal: runs/die-area-1.rst)
+PARTITION_CLOCK_GATING := 1
+$(PARTITION)/synth.inputs: private STAMP_SETTINGS = LANES=$(LANES) CLOCK_GATING=$(PARTITION_CLOCK_GATING)
 $(PARTITION)/synth.inputs: $(PARTITION_FILES) rtl/cabac_partition.f $(PARTITION_SDC) tools/synth.tcl FORCE
 	$(stamp)
 
 $(PARTITION)/synth/synth.v: $(PARTITION)/synth.inputs
 	@mkdir -p $(dir $@)
 	SYNTH_TOP=cabac_partition SYNTH_FILES=rtl/cabac_partition.f SYNTH_SDC=$(PARTITION_FUNC_SDC) \
-		SYNTH_OUT=$(dir $@) SYNTH_PARAMETERS="LANES=$(LANES)" \
+		SYNTH_OUT=$(dir $@) SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_CLOCK_GATING=$(PARTITION_CLOCK_GATING) \
 		$(SYNTHESIS_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	@$(SYNTHESIS_SUMMARY) $(dir $@)synth.log
 

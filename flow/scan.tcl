@@ -27,12 +27,42 @@ proc scan_swap {} {
     return $swapped
 }
 
+# clock gates that synthesis put in for enabled registers come with their scan enable
+# tied low: in shift their registers must take the clock, so the enable joins scan_en.
+# The RTL's own gates are on scan_en already; any other driver is an error
+proc scan_enable_clock_gates {enable_net} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match ICGx* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SE]
+        set net [$pin getNet]
+        if {$net eq $enable_net} continue
+        set drivers {}
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [[[$iterm getInst] getMaster] getName]
+                }
+            }
+        }
+        if {[llength $drivers] != 1 || ![string match TIELO* [lindex $drivers 0]]} {
+            error "clock gate [$inst getName]: scan enable neither on scan_en nor tied low ($drivers)"
+        }
+        $pin disconnect
+        $pin connect $enable_net
+        incr joined
+    }
+    puts "scan: $joined clock gates of synthesis joined to scan_en"
+}
+
 # stitch by location: the flops are ordered along a serpentine through narrow vertical
 # strips, and the order is cut into chains of equal length, so neighbours in a chain are
 # neighbours on the die
 proc scan_stitch {chain_count scan_in_pattern scan_out_pattern enable_port} {
     set block [ord::get_db_block]
     set enable_net [[$block findBTerm $enable_port] getNet]
+    scan_enable_clock_gates $enable_net
     set die [$block getDieArea]
     set strip_count [expr {4 * $chain_count}]
     set strip_width [expr {double([$die xMax] - [$die xMin]) / $strip_count}]
