@@ -31,7 +31,7 @@ CLUSTER_SOURCES := $(CLUSTER_FILES) rtl/cabac_cluster.f
 .PHONY: all synth floorplan place views cluster-synth cluster-floorplan cluster-place ir-grid \
 	pictures floorplan-check floorplan-check-partition floorplan-check-cluster flat-timing equiv early \
 	bench bench-partition bench-cluster ci signoff signoff-partition signoff-cluster own-checks eco cluster-eco \
-	bump-sources mutant-proofs own-checks-layout grade-designs grade-designs-check grade-function \
+	bump-sources bumps-check mutant-proofs own-checks-layout grade-designs grade-designs-check grade-function \
 	grades-function clean FORCE
 all: place cluster-place
 
@@ -225,8 +225,21 @@ ir-grid: $(CLUSTER)/pnr/ir_grid.txt
 
 # the sign-off command's power sources: the M9 straps of each rail under its bumps, for
 # the die in the cluster's floorplan log; the file is committed
-bump-sources:
-	tclsh flow/cabac_cluster/bump_sources.tcl 520.56 259.74 29.62 32.32 5.4 > signoff/cabac_cluster.bumps.toml
+# the sign-off command's power sources under the bumps of the 995 MHz cluster's die, which
+# the grade keeps; bumps-check fails where the committed file is not what the die as
+# floorplanned gives
+BUMP_FLOORPLAN_LOG := $(BUILD)/cabac_cluster/pnr/2_floorplan.log
+BUMP_DIE = $(shell sed -n 's/^outline: partitions .* die \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' \
+	$(BUMP_FLOORPLAN_LOG) | tail -1)
+BUMP_SOURCES = tclsh flow/cabac_cluster/bump_sources.tcl $(BUMP_DIE) 29.62 32.32 5.4
+bump-sources: $(BUMP_FLOORPLAN_LOG)
+	$(BUMP_SOURCES) > signoff/cabac_cluster.bumps.toml
+bumps-check: $(BUMP_FLOORPLAN_LOG) flow/cabac_cluster/bump_sources.tcl flow/cabac_cluster/bumps.tcl
+	@test -n "$(BUMP_DIE)" || (echo "bumps: no die in $(BUMP_FLOORPLAN_LOG)"; exit 1)
+	@$(BUMP_SOURCES) > $(BUILD)/bumps.toml
+	@cmp -s $(BUILD)/bumps.toml signoff/cabac_cluster.bumps.toml \
+		|| (echo "bumps: signoff/cabac_cluster.bumps.toml is not that of the die $(BUMP_DIE) um (make bump-sources)"; exit 1)
+	@echo "bumps: signoff/cabac_cluster.bumps.toml is that of the die $(BUMP_DIE) um"
 
 # pictures of the placed levels
 $(PARTITION)/pnr/3_place.png: PICTURE_RESOLUTION = 0.15
@@ -374,7 +387,7 @@ FINAL_NETLISTS = PARTITION_NETLIST=$(PARTITION)/pnr/6_final.v CLUSTER_NETLIST=$(
 signoff-partition: gds views
 	signoff run signoff/cabac_partition$(grade).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/cabac_partition$(grade)
-signoff-cluster: gds views cluster-gds
+signoff-cluster: gds views cluster-gds bumps-check
 	signoff run signoff/cabac_cluster$(grade).toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_FLAGS) \
 		--out $(BUILD)/signoff/cabac_cluster$(grade)
 # a grade's checks keep folders of their own, and read its logs, netlists and sources
