@@ -33,6 +33,25 @@ foreach iterm $macro_pins {
     dict lappend macro_inputs [[$iterm getInst] getName] $iterm
 }
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+
+# a leaf serves a memory only if its input comes from clk through buffers alone: leaves
+# behind a clock gate carry a gated clock, which no memory may take
+proc ungated_clock_net {net clock_net} {
+    while {$net ne $clock_net} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
 set count 0
 dict for {macro_name iterms} $macro_inputs {
     lassign [[[lindex $iterms 0] getInst] getLocation] x y
@@ -40,12 +59,16 @@ dict for {macro_name iterms} $macro_inputs {
     set best_distance -1
     foreach inst [$block_db getInsts] {
         if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        if {![ungated_clock_net [[$inst findITerm A] getNet] $clock_net]} continue
         lassign [$inst getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
             set best $inst
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "no leaf of the ungated clock tree for $macro_name"
     }
     set feed [[$best findITerm A] getNet]
     set buffer [odb::dbInst_create $block_db $buffer_master clkbuf_macro_$count]
