@@ -462,3 +462,12 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 12,338 and 145,217
+   * - `die-area-1 <die-area-1.rst>`_
+     - partition
+     - synthesis and floorplan, two attempts at the die-area goals
+     - estimate only
+     -
+     -
+     -
+     -
+     - 12,254 (attempt 1) and 11,282 (attempt 2) partition outline
