@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``cabac_cluster`` is delivered as a hard block of 538.92 x 269.46 um in ASAP7.
+``cabac_cluster`` is delivered as a hard block of 519.48 x 259.74 um in ASAP7.
 It holds eight placements of the hardened partition ``cabac_partition``
 (P0 to P7) and 40 memory macros, five in each partition. It runs on the core
 clock ``clk`` at 995 MHz and the register-port clock ``reg_clk`` at 100 MHz,
@@ -10,13 +10,11 @@ ports is specified in the interface chapter, and its floorplan, clocking and
 power grid in the plan.
 
 Every figure below names the run that produced it, by the name of its record
-in ``runs/``. The figures of routed layouts come from the clean build of
-commit 50c5cf4 (``signoff-clean-1``), and the latency reports from
-``make handoff`` on that build (``release-1.0``). The clean runs of release 1.0.1
-(``signoff-clean-2``, and ``signoff-clean-3`` of commit 7b50f47 in one
-call of ``make signoff``) built the same databases again and gave the same
-sign-off figures, as did the runs of record of release 1.2
-(``release-1.2-runs``, commit 0cd47f9), under the release bars.
+in ``runs/``. The figures of routed layouts, the latency reports and the
+hand-off come from the runs of record of release 1.4
+(``release-1.4-runs``): ``make signoff`` and ``make handoff`` on a fresh
+clone of the 995 MHz release, and the same with ``GRADE=1100`` for the
+1.1 GHz grade.
 
 Views
 -----
@@ -98,19 +96,19 @@ inset by 4.32 um on every side.
      - y
      - Orientation
    * - P7, P6, P5, P4 (south row)
-     - 4.452, 126.18, 301.86, 423.588
+     - 4.464, 121.296, 292.176, 409.008
      - 4.32
      - R180
    * - P0, P1, P2, P3 (north row)
-     - 31.44, 153.168, 274.896, 396.576
-     - 145.8
+     - 31.44, 148.32, 265.152, 382.032
+     - 140.94
      - R0
    * - PLL keep-out
-     - 239.46 to 299.46
+     - 229.74 to 289.74
      - 0 to 40.0
      -
 
-Each partition is 110.916 x 111.240 um, and the positions give its lower
+Each partition is 106.056 x 106.380 um, and the positions give its lower
 left corner. The cluster places no cells, routes no wires and runs no straps
 inside the keep-out, which is left open in the abstract for the PLL. Signals
 route up to M7, and M8 and M9 carry the supply straps only.
@@ -120,7 +118,7 @@ Pins
 
 Signal pins are 0.032 um wide at a 0.128 um minimum pitch. The placer chose
 the order of the pins within each group, so the abstract gives each pin's
-position.
+position, and the table gives each group's edge, layer and span.
 
 .. list-table::
    :header-rows: 1
@@ -129,76 +127,29 @@ position.
      - Edge
      - Layer
      - Span along the edge
-   * - ``syn_*``, ``rate_req_*``, ``rate_rsp_*`` of partition p
+   * - ``syn_*``, ``rate_req_*``, ``rate_rsp_*``
      - north
      - M7
-     - one span of 190 pins a partition, from west to east P7, P0, P6, P1,
-       P2, P5, P3, P4, from x = 30.67 to 495.18
+     - x = 32.59 to 494.42; each partition's pins lie above its own column
    * - ``bs_*``
      - east
      - M6
-     - y = 111.82 to 132.94
-   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
-       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - y = 112.85 to 133.97
+   * - register port (``reg_*``), ``rst_n``, ``scan_en``, and ``scan_in``
+       and ``scan_out`` of chains 0 to 16
      - west
      - M6
-     - y = 118.61 to 128.08
-   * - ``rst_n``
-     - west
-     - M6
-     - y = 115.28
-   * - ``scan_en``
-     - west
-     - M6
-     - y = 130.00
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - west
-     - M6
-     - y = 139.98 to 141.90
-   * - ``scan_in[15:8]``, ``scan_out[15:8]``
-     - west
-     - M6
-     - y = 109.65 to 111.57
-   * - ``scan_out[16]``
-     - west
-     - M6
-     - y = 132.43
-   * - ``scan_in[16]``
-     - west
-     - M6
-     - y = 0.98
+     - y = 0.98 to 141.90, ``scan_in[16]`` alone at the south end
    * - ``clk``
      - south
      - M7
-     - x = 228.18
-
-.. list-table:: North-edge spans
-   :header-rows: 1
-
-   * - Partition
-     - x
-   * - P7
-     - 30.67 to 68.30
-   * - P0
-     - 68.43 to 111.70
-   * - P6
-     - 147.79 to 196.18
-   * - P1
-     - 196.30 to 228.69
-   * - P2
-     - 286.42 to 324.18
-   * - P5
-     - 324.30 to 378.19
-   * - P3
-     - 403.54 to 452.18
-   * - P4
-     - 452.30 to 495.18
+     - x = 227.66
 
 Clocks
 ------
 
-``clk`` enters on the south edge at x = 228.18 um, between P6's east edge
-(x = 227.88) and the keep-out (x = 230.28), so the PLL's output reaches it
+``clk`` enters on the south edge at x = 227.66 um, between P6's east edge
+(x = 227.352) and the keep-out (x = 229.74), so the PLL's output reaches it
 without crossing the cluster. From there the tree runs north through the
 space above the keep-out to the spine. It is balanced against the
 partitions' own insertion delay, so that a partition's registers and the
@@ -219,40 +170,40 @@ is that of the sign-off command, with the design's derates.
      - FF
      - Run
    * - ``clk`` pin to every register, the partitions' trees included
-     - 508 to 585
-     - 357 to 417
-     - 271 to 322
-     - ``release-1.0``, ``make handoff``
+     - 520 to 599
+     - 367 to 424
+     - 279 to 333
+     - ``release-1.4-runs``, ``make handoff``
    * - ``clk`` pin to the eight partitions' ``clk`` pins
-     - 271 to 281
-     - 190 to 200
-     - 144 to 153
-     - ``release-1.0``, ``make handoff``
+     - 279 to 294
+     - 198 to 212
+     - 151 to 164
+     - ``release-1.4-runs``, ``make handoff``
    * - partition ``clk`` pin to its registers and memories
      - 242 to 309
-     - 170 to 221
-     - 129 to 172
-     - ``release-1.0``, ``make handoff``
+     - 170 to 215
+     - 129 to 170
+     - ``release-1.4-runs``, ``make handoff``
    * - ``reg_clk`` pin to its registers
-     - 80 to 86
-     - 56 to 60
-     - 42 to 45
-     - ``release-1.0``, ``make handoff``
+     - 134 to 140
+     - 96 to 101
+     - 74 to 78
+     - ``release-1.4-runs``, ``make handoff``
    * - mean arrival of ``clk`` at the cluster's registers
-     - 566
-     - 397
-     - 301
-     - ``signoff-clean-1``
+     - 585
+     - 412
+     - 313
+     - ``release-1.4-runs``, sign-off
    * - mean arrival of ``reg_clk``
-     - 82
-     - 57
-     - 43
-     - ``signoff-clean-1``
+     - 141
+     - 102
+     - 79
+     - ``release-1.4-runs``, sign-off
    * - mean arrival of ``clk`` at the partition's registers
-     - 256
-     - 181
-     - 138
-     - ``signoff-clean-1``
+     - 268
+     - 190
+     - 145
+     - ``release-1.4-runs``, sign-off
 
 Inside the partition the latest arrival is at a memory clock pin, whose
 timing is an estimate.
@@ -323,21 +274,21 @@ port, with a maximum delay of 1,005 ps each way and no hold check.
      - Hold (ps)
      - Run
    * - cluster with the partitions' views, ``func``
-     - +38.2 at SS
-     - +7.5 at FF
-     - ``signoff-clean-1``
+     - +29.4 at SS
+     - +13.0 at FF
+     - ``release-1.4-runs``, sign-off
    * - cluster flat across the hierarchy, SS
-     - +56.8
-     - +22.6
-     - ``signoff-clean-1``
+     - +39.8
+     - +27.3
+     - ``release-1.4-runs``, ``make flat-timing``
    * - cluster flat across the hierarchy, FF
-     - +301.4
-     - +7.1
-     - ``signoff-clean-1``
+     - +268.9
+     - +9.2
+     - ``release-1.4-runs``, ``make flat-timing``
    * - partition alone, ``func``
-     - +41.2 at SS
-     - +7.2 at FF
-     - ``signoff-clean-1``
+     - +110.5 at SS
+     - +9.0 at FF
+     - ``release-1.4-runs``, sign-off
 
 Power
 -----
@@ -346,13 +297,14 @@ The supply pins are the cluster's M9 straps, 1.6 um wide on a 5.4 um pitch
 from y = 4.31 to 255.43 um: VDD at x = 8.02 + 5.4k and VSS at x = 5.32 + 5.4k.
 Over the keep-out they start at y = 41.0.
 
-Bumps sit on a 50 um pitch, 10 columns by 5 rows, with pads of 16 um, at
-x = 35.28 + 50i (i = 0 to 9) and y = 25 + 50j (j = 0 to 4). A site is VDD
+Bumps sit on a 50 um pitch, 10 columns by 5 rows centred on the die, with
+pads of 16 um, at x = 34.74 + 50i (i = 0 to 9) and y = 25 + 50j (j = 0 to
+4). A site is VDD
 when i + j is even and VSS otherwise. The four sites at i = 4 and 5, j = 0
 and 1 belong to the PLL. They carry its own supply, two of each rail, and the
 cluster takes no current from them. The chip's pads at these sites must join
 only the PLL's supply, although the two at j = 1 lie over the cluster's M9
-straps. That leaves 23 VDD and 23 VSS bumps for the cluster. Every IR figure assumes
+straps. They are the sites at x = 234.74 and 284.74, y = 25 and 75. That leaves 23 VDD and 23 VSS bumps for the cluster. Every IR figure assumes
 bumps at exactly these sites, as ideal sources spread over each pad, so a
 chip that moves a bump, or gives it to another rail, must repeat the
 analysis. Bump and package resistance are not included.
@@ -368,37 +320,37 @@ partition.
      - Value
      - Run
    * - peak power of the cluster, workload at TT
-     - 331.3 mW, of which 326.9 mW in the eight partitions
-     - ``signoff-clean-1``, estimate
+     - 293.4 mW, of which 288.8 mW in the eight partitions
+     - ``release-1.4-runs``, sign-off, estimate
    * - peak power of a partition, workload at TT, as the sign-off command
        counts it
-     - 40.9 mW: cells 12.1 mW, memories 28.7 mW (16.7 mW from their Liberty
+     - 36.1 mW: cells 7.4 mW, memories 28.7 mW (16.7 mW from their Liberty
        models and 12.0 mW that the specification assumes, added together)
-     - ``signoff-clean-1``, estimate
+     - ``release-1.4-runs``, sign-off and ``make ir-exact``, estimate
    * - peak power of a partition at the specification's load
-     - 24.1 mW: cells 12.1 mW, memories at the assumed 12.0 mW alone
-     - ``ir-exact-2``, estimate
+     - 19.4 mW: cells 7.4 mW, memories at the assumed 12.0 mW alone
+     - ``release-1.4-runs``, ``make ir-exact``, estimate
    * - power analysed for IR, specification's load
-     - 1.25 times the peak: 8 x 30.2 mW in the partitions and 5.4 mW in the
-       top's cells, 246.9 mW in all
-     - ``ir-exact-2`` (``make ir-exact``), estimate
+     - 1.25 times the peak: 8 x 24.2 mW in the partitions and 5.8 mW in the
+       top's cells, 199.6 mW in all
+     - ``release-1.4-runs``, ``make ir-exact``, estimate
    * - drop of the whole cluster at 1.25 times peak, VDD
-     - 1.13% (7.14 mV, P5) of the 3% at the specification's load; 2.43%
-       (15.30 mV, P5 at its outgoing snapshot memory) at the conservative
-       load
-     - ``ir-exact-2`` (``make ir-exact``), estimate
+     - 1.03% (6.48 mV, P5 at its outgoing snapshot memory) of the 3% at the
+       specification's load; 2.44% (15.37 mV, the same place) at the
+       conservative load
+     - ``release-1.4-runs``, ``make ir-exact``, estimate
    * - drop of the whole cluster at 1.25 times peak, VSS
-     - 1.20% (7.56 mV, P5) at the specification's load; 2.11% (13.29 mV, P7
-       at its outgoing snapshot memory) at the conservative load
-     - ``ir-exact-2`` (``make ir-exact``), estimate
+     - 1.08% (6.79 mV, P5) at the specification's load; 2.05% (12.94 mV, P6
+       at its bin queue) at the conservative load
+     - ``release-1.4-runs``, ``make ir-exact``, estimate
    * - top alone at peak, sign-off
-     - 1.57% (11.0 mV) against 2.0%
-     - ``signoff-clean-1``
+     - 1.42% (9.97 mV) against 2.0%
+     - ``release-1.4-runs``, sign-off
    * - partition alone at peak, sign-off
-     - 0.32% (2.3 mV) against 0.4%
-     - ``signoff-clean-1``
+     - 0.32% (2.26 mV) against 0.4%
+     - ``release-1.4-runs``, sign-off
 
-The worst drop of both rails is in P5, beside the keep-out.
+The worst drops lie in P5 and P6, beside the keep-out.
 
 Resets
 ------
@@ -453,7 +405,12 @@ to the next, so a chain of odd length returns the shifted bit inverted.
      - Clock
      - Flops
      - Returns
-   * - 0 to 13, 15
+   * - 0, 2, 4, 6, 8, 10, 12
+     - ``scan_in[c]``, ``scan_out[c]``
+     - ``clk``
+     - 3,933
+     - inverted
+   * - 1, 3, 5, 7, 9, 11, 13, 15
      - ``scan_in[c]``, ``scan_out[c]``
      - ``clk``
      - 3,934
@@ -461,8 +418,8 @@ to the next, so a chain of odd length returns the shifted bit inverted.
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
      - ``clk``
-     - 3,933
-     - inverted
+     - 3,932
+     - as shifted in
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
@@ -470,9 +427,10 @@ to the next, so a chain of odd length returns the shifted bit inverted.
      - inverted
 
 A full load of the longest chain takes 3,934 cycles, 39.3 us. The lengths
-are those of the 995 MHz build's placement (``release-1.3-runs``), and
-``make scan-check-cluster`` shifts through all 17 chains of its routed
-netlist.
+are those of the placement of both configurations of release 1.4
+(``release-1.4-runs``), and ``make scan-check-cluster`` shifts through all
+17 chains of each routed netlist. The clock gates of the partition pass the
+clock while ``scan_en`` is 1.
 
 Memory BIST
 -----------
@@ -514,16 +472,16 @@ Within a partition's five bits, bit 0 is the outgoing snapshot memory, bit 1
 the incoming one, bit 2 the bin queue and bits 3 and 4 the two halves of the
 substream buffer. On the final netlists every partition was done within
 7,701 ``clk`` cycles of the start, and a stuck cell planted in one memory was
-reported at that memory alone (``make bist-check-cluster`` on the build of
-``cluster-route-2``).
+reported at that memory alone, for each of five memories (``make
+bist-check-cluster`` on the final netlists of both configurations,
+``release-1.4-runs``).
 
-Release 1.1: row tag registers
-------------------------------
+Row tag registers
+-----------------
 
-Release 1.1 is the released cluster with four read-only registers added by
-an ECO (interface chapter, Row tag registers). For each partition they give
-the row of the last snapshot word that the top's relay took from it, and
-whether any was taken since ``rst_n``.
+Four read-only registers give, for each partition, the row of the last
+snapshot word that the top's relay took from it, and whether any was taken
+since ``rst_n`` (interface chapter, Row tag registers).
 
 .. list-table::
    :header-rows: 1
@@ -544,152 +502,33 @@ whether any was taken since ``rst_n``.
      - ROW_TAG_67
      - P6 and P7
 
-The partitions and their views are release 1.0.1's, unchanged. The cluster's
-outline, pins, pin order and placement are those of release 1.0.1: the ECO
-added 608 cells in free sites and moved, removed or resized none
-(``eco-row-tags-1``). It added 104 registers beside the eight relays, their
-next-state gates, an address decode and a read multiplexer beside the
-register bank, and 306 repeaters and sized cells along the spine; 980 nets
-were routed again. The registers joined nine leaves of the clock tree and
-the ends of scan chains 0 to 15, which now hold 3,423 flops each.
+The registers are in the sources, and both configurations are built with
+them from synthesis. Release 1.1 had added them to release 1.0.1's routed
+cluster by an ECO. The ECO's make file (``mk/eco.mk``), script, patch and
+sign-off configuration stay in the tree, outside the build and CI, and run
+at commit 0cd47f9 (tag ``release-1.2``); its figures are in
+``eco-row-tags-1``.
 
-.. list-table::
-   :header-rows: 1
+The 1.1 GHz grade
+-----------------
 
-   * - Figure
-     - Release 1.0.1
-     - Release 1.1
-     - Run
-   * - setup slack, SS
-     - +38.2 ps
-     - +36.4 ps
-     - ``eco-row-tags-1``
-   * - hold slack, worst corner
-     - +7.5 ps
-     - +6.3 ps
-     - ``eco-row-tags-1``
-   * - worst path through the new logic
-     - none
-     - +80.2 ps, P4's tag to the read data register over four repeaters
-     - ``eco-row-tags-1``
-   * - hold into a tag register
-     - none
-     - +9.15 ps, P2's relay to its tag register
-     - ``eco-row-tags-1``
-   * - clock skew
-     - 32.7 ps
-     - 41.1 ps
-     - ``eco-row-tags-1``
+The grade ``cabac_cluster_1100``, with ``cabac_partition_1100`` inside,
+serves an encoder whose pipeline runs 10% faster: the core clock ``clk`` at
+0.909 ns (1.1 GHz) in place of 1.005 ns. Its function is that of the 995 MHz
+cluster, row tag registers included. It is built from synthesis at both
+levels (plan, The 1.1 GHz grade), by ``make GRADE=1100``.
 
-The ECO's make file (``mk/eco.mk``), script, patch and sign-off
-configuration stay in the tree and run at commit 0cd47f9 (tag
-``release-1.2``), where ``make handoff-eco`` wrote the views of the release
-1.1 cluster. From release 1.3 the row tag registers are in the sources, and
-the 995 MHz cluster is built with them from synthesis.
-
-Release 1.2: the 1.1 GHz grade
-------------------------------
-
-Release 1.2 adds a speed grade of the cluster, ``cabac_cluster_1100`` with
-``cabac_partition_1100`` inside, for an encoder whose pipeline runs 10%
-faster: the core clock ``clk`` at 0.909 ns (1.1 GHz) in place of 1.005 ns.
-Its function is release 1.1's, row tag registers included. It is built from
-synthesis at both levels (plan, The 1.1 GHz grade), by ``make GRADE=1100``.
-
-For the chip team it drops in for release 1.1: the die (520.56 x 259.74 um),
-the partitions' places and outline (106.272 x 106.380 um), every signal
-pin's name, layer and place, the bumps, the PLL keep-out, the supply straps
-and the 17 scan chains are release 1.1's. The sign-off command's ``[frozen]``
-check holds ports, pins, pin order and outline against release 1.1's routed
-DEF. What differs is in the views: the netlists, the timing views and SPEF,
-the clock latencies, the power and the IR maps. ``reg_clk`` (10 ns), the
-shift mode (10 ns), the cluster's port budgets and the register map are
-unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1 (995 MHz)
-     - Release 1.2 (1.1 GHz grade)
-     - Run
-   * - setup slack, partition, SS
-     - +41.2 ps at 1.005 ns
-     - +32.3 ps at 0.909 ns
-     - ``signoff-clean-3``; grade: sign-off of ``cabac_partition_1100``
-   * - hold slack, partition, worst corner
-     - +7.2 ps
-     - +8.1 ps
-     - the same
-   * - setup slack, cluster, SS
-     - +36.4 ps
-     - +25.6 ps at 0.909 ns
-     - ``signoff-clean-3``; grade: sign-off of ``cabac_cluster_1100``
-   * - hold slack, cluster, worst corner
-     - +6.3 ps
-     - +12.9 ps
-     - the same
-   * - flat across the hierarchy, SS
-     - setup +56.8 ps, hold +22.6 ps
-     - setup +40.1 ps, hold +29.1 ps
-     - ``signoff-clean-3``; grade: ``make flat-timing GRADE=1100``
-   * - flat across the hierarchy, FF
-     - setup +293.2 ps, hold +6.1 ps
-     - setup +232.0 ps, hold +5.7 ps
-     - the same
-   * - power, partition, as the sign-off command counts it
-     - 40.86 mW
-     - 45.10 mW (goal at most 48)
-     - the same
-   * - power, cluster, as the sign-off command counts it
-     - 331.42 mW
-     - 365.98 mW (goal at most 385)
-     - the same
-   * - static IR drop, partition alone at peak
-     - 0.32%
-     - 0.36% (2.49 mV) against 0.4%
-     - the same
-   * - static IR drop, top alone at peak
-     - 1.57%
-     - 1.73% (12.10 mV) against 2.0%
-     - the same
-   * - static IR drop of both levels at 1.25 times peak, specification's
-       load
-     - VDD 1.133%, VSS 1.200%
-     - VDD 1.220%, VSS 1.321% (P5)
-     - ``signoff-clean-3``; grade: ``make ir-exact GRADE=1100``
-   * - the same, conservative load
-     - VDD 2.430%, VSS 2.110%
-     - VDD 2.696% (P5), VSS 2.305% (P7), against 3.0%
-     - the same
-   * - clock latency at SS, mean at the registers
-     - partition 256 ps, cluster 568 ps
-     - partition 259 ps, cluster 581 ps
-     - the same
-   * - clock skew at SS
-     - partition 19.6 ps, cluster 41.1 ps
-     - partition 15.9 ps, cluster 15.8 ps
-     - the same
-   * - clock slew at TT, worst clock pin
-     - partition 24.3 ps, cluster 40.4 ps
-     - partition 24.2 ps, cluster 19.4 ps
-     - the same
-   * - SLVT share of the logic cells
-     - partition 3.5% placed; top 6.5% of release 1.1's routed layout
-     - partition 4.6% (1,617 of 35,382), top 10.0% (1,078 of 10,756), at
-       placement
-     - ``make floorplan-check GRADE=1100``
-   * - throughput
-     - 396 and 3,158 pixels per 1,000 cycles
-     - 396 and 3,158
-     - sign-off bench runs
-
-Both levels of the grade are signed off under the release bars, in the
-run of record of release 1.2 (``release-1.2-runs``): the partition with 29
-checks and the cluster with 32, its ``[frozen]`` pins and outline, its
-power goal and its two planted faults of the BIST start rule among them.
-The cluster bench's ``registers`` run, which failed at 0.909 ns on a race
-of its own, was corrected for every release (design review, G1).
+For the chip team it drops in for the 995 MHz cluster of this release: the
+die (519.48 x 259.74 um), the partitions' places and outline (106.056 x
+106.380 um), every signal pin's name, layer and place, the bumps, the PLL
+keep-out, the supply straps and the 17 scan chains are that cluster's. The
+sign-off command's ``[frozen]`` check holds ports, pins, pin order and
+outline against that cluster's routed DEF, which the grade's call builds
+first. What differs is in the views: the netlists, the timing views and
+SPEF, the clock latencies, the power and the IR maps. ``reg_clk`` (10 ns),
+the shift mode (10 ns), the cluster's port budgets and the register map are
+unchanged. The README's table gives the grade's figures beside the 995 MHz
+cluster's, from ``release-1.4-runs``.
 
 ``make handoff GRADE=1100`` writes the grade's views into
 ``build/handoff_1100``, with the same files and manifest as the release's
@@ -719,27 +558,18 @@ Three inputs of the figures above are assumptions rather than results:
   grade, scaled with the access rate). The sign-off command adds that
   figure to the memory's own Liberty power (16.7 mW a partition in the
   workload run), so its power and IR figures count the memories twice and
-  lie above the specification's peak: 40.9 mW a partition, where the
-  specification's load is 24.1 mW. Those figures stay as the sign-off
+  lie above the specification's peak: 36.1 mW a partition, where the
+  specification's load is 19.4 mW. Those figures stay as the sign-off
   figures, because they are conservative. The exact IR run gives both loads
-  (``ir-exact-2``), and the hand-off's maps are the specification's, with the
-  conservative maps beside them.
+  (``release-1.4-runs``), and the hand-off's maps are the specification's,
+  with the conservative maps beside them.
 * The memories have no layout in the hand-off, so the GDS of either level is
   complete only once the chip's memories are merged in.
 
 The DRC figures are a sample as well. The sign-off command's deck reads a
-draw of windows about 10 um on a side, favouring those with more wires. Over
-its default draw and four further draws (seeds 1 to 4) of each level, with
-no marker beyond the rules that stock blocks break, the union read 90 of
-the partition's 121 windows (74.4% of its die) and 729 of the release 1.0.1
-cluster's 1,378 (52.9%); the release 1.1 cluster was read by its default
-draw of 276 windows only (``drc-draws-1``, ``signoff-clean-3``). In release
-1.2 the grade's partition was read over its default draw and twelve more
-(104 of 121 windows, 86.0% of its die; the 17 unread lie on its edges over
-the memories, and the command's choice of windows adds none for further
-seeds, ``drc-draws-2``). The grade's cluster and release 1.1's cluster were
-each read over their default draw and seed 1: 435 and 426 of 1,378 windows
-(31.6% and 30.9%). Of the 184 windows that hold what the ECO changed, those
-two draws read 123 (66.8%). Seeds 2 to 4 of both were not run
-(``drc-draws-3``). The rest of each GDS that is handed over has not been
-read by any DRC run.
+draw of windows about 10 um on a side, favouring those with more wires.
+Release 1.4's layouts were read by its default draw alone, with no marker
+beyond the rules that stock blocks break: 36 of the partition's 121 windows
+(29.8% of its die) and 271 of the cluster's 1,352 (20.0%), at each grade
+(``release-1.4-runs``). The rest of each GDS that is handed over has not
+been read by any DRC run.

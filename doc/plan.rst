@@ -81,8 +81,8 @@ about 350 ps of the 975 ps that remain after the setup uncertainty at SS.
 The ``LANES`` parameter sets the pricing capacity to ``LANES`` bins per cycle.
 It also sets the read fanout of the shadow copy, which is the second timing
 risk after the A2 loop. Each lane reads one of 151 states through a mux
-pipelined over two cycles. If placed paths show the fanout to be the limit,
-the shadow is split in two copies, each serving half of the lanes.
+pipelined over two cycles. At two lanes the read fanout has met timing in
+every layout.
 
 Context states and snapshots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,13 +282,17 @@ The derivations below keep the planning side of 95 um; the flow computes every
 outline from the netlist, and the README's results table gives the figures of
 the last run.
 
-Outlines at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~
+Outlines
+~~~~~~~~
 
-The RTL is frozen at the commit that adds this section, with ``LANES`` 2. The
-outlines below follow from its netlists by the rules of the floorplan
-scripts, and a later RTL change that moves them needs a reason from a report,
-a review or a failing test.
+The RTL was frozen with ``LANES`` 2, and the outlines of its netlists by the
+rules of the floorplan scripts became the die-area goals of the sign-off
+limits: 11,306 um2 for the partition (106.272 x 106.380 um) and 135,211 um2
+for the cluster (520.56 x 259.74 um). A later change that moves the outlines
+needs a reason from a report, a review or a failing test. The outlines below
+are those of release 1.4: the RTL of release 1.3, whose second shadow copy
+mends design review H1, synthesized with its enabled registers behind clock
+gates (``die-area-1``).
 
 .. list-table::
    :header-rows: 1
@@ -297,40 +301,33 @@ a review or a failing test.
      - Derivation
      - Value
    * - partition cell area
-     - 33,473 cells of the synthesized netlist
-     - 4,580.0 um2
+     - 29,250 cells of the synthesized netlist, 429 of them clock gates
+     - 4,555.4 um2
    * - partition macro area
      - five macros
      - 1,158.7 um2
    * - partition core
-     - side sqrt(5,738.7 / 0.53) = 104.06 um, rounded up to two sites and
+     - side sqrt(5,714.1 / 0.53) = 103.83 um, rounded up to two sites and
        two rows
-     - 104.112 x 104.220 um
+     - 103.896 x 104.220 um
    * - partition outline
      - core plus a 1.08 um margin on each side
-     - 106.272 x 106.380 um (0.0113 mm2)
+     - 106.056 x 106.380 um (11,282 um2)
    * - top width
-     - south row 4 x 106.272 + 2 x 10.8 + 64.8, plus a 4.32 um margin on each
+     - south row 4 x 106.056 + 2 x 10.8 + 64.8, plus a 4.32 um margin on each
        side, rounded up to ten sites
-     - 520.56 um
+     - 519.48 um
    * - top height
      - 2 x 106.380 + spine 30.24 + north strip 8.10, plus the margins,
        rounded up to two rows
      - 259.74 um
    * - top outline
      - die area
-     - 520.56 x 259.74 um (0.1352 mm2)
+     - 519.48 x 259.74 um (134,930 um2)
 
 The channels are 40 rows (10.8 um), the spine 112 rows and the north strip
 30 rows. The gap between P6 and P5 is the 60 um keep-out plus 2.4 um on each
 side.
-
-Release 1.3 moves the outlines for design review H1, whose second shadow
-copy adds 1,022 registers. By the same rules the partition's 35,779 cells
-(5,099.0 um2) and its macros give a core of 108.756 x 109.080 um, a partition
-of 110.916 x 111.240 um (0.0123 mm2) and a top of 538.92 x 269.46 um
-(0.1452 mm2). Both lie past the die-area goals of 11,306 and 135,211 um2,
-which stand in ``signoff/pending`` with their figures.
 
 Top
 ~~~
@@ -432,6 +429,11 @@ the top's registers, to within 20 ps, so that port registers on both sides of
 a boundary see the same edge. The partition's insertion delay is taken from
 its timing model, and the README's results table gives it.
 
+Inside the partition, synthesis puts the registers that hold their word
+under an enable behind clock gates of the library, and the tree builds a
+branch behind each gate. The memories take their clock from leaves of the
+ungated tree alone.
+
 ``reg_clk`` enters on the west edge and drives a small tree in the west strip
 that serves only the register port's ``reg_clk`` registers. It is not balanced
 against ``clk``. In ``shift`` mode both clocks run at 10 ns on the same trees,
@@ -475,9 +477,9 @@ activity of the logic, and the README's results table gives the measured peak.
        the spine and the strips.
 
 Bumps sit on a 50 um pitch, 10 columns by 5 rows centred on the die, at
-x = 35.28 + 50i and y = 25 + 50j. A site is VDD when i + j is even and VSS
+x = 34.74 + 50i and y = 25 + 50j. A site is VDD when i + j is even and VSS
 otherwise, so the rails alternate along every row and column. The four sites
-at i = 4 and 5 (x = 235.28 and 285.28) and j = 0 and 1 lie over and beside
+at i = 4 and 5 (x = 234.74 and 284.74) and j = 0 and 1 lie over and beside
 the keep-out and carry the PLL's own supply. They take two sites of each rail
 and feed nothing of the cluster. The remaining 46 sites give 23 VDD and 23 VSS
 bumps. P6 and P5, beside the keep-out, lose the sites nearest it, so part of

@@ -471,3 +471,12 @@ violations stand in the DRC column until a deck has run.
      -
      -
      - 12,254 (attempt 1) and 11,282 (attempt 2) partition outline
+   * - `release-1.4-runs <release-1.4-runs.rst>`_
+     - both grades, fresh clones of 9585965
+     - sign-off, SIGNOFF PASS on each
+     - +21.4 (grade's cluster)
+     - 0
+     - +1.5 (grade's partition)
+     -
+     - 0 beyond stock
+     - 11,282 and 134,930

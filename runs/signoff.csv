@@ -2,35 +2,35 @@ name,figure,value
 cabac_cluster,bench_busy_end_ns,41129
 cabac_cluster,bench_busy_start_ns,3181
 cabac_cluster,bench_pixels_per_kcycle,3157
-cabac_cluster,cell_area_um2,1937.84
-cabac_cluster,core_area_um2,138308
-cabac_cluster,die_area_um2,145217
+cabac_cluster,cell_area_um2,1899.96
+cabac_cluster,core_area_um2,128272
+cabac_cluster,die_area_um2,134930
 cabac_cluster,excepted_endpoints,440
 cabac_cluster,exceptions,10
-cabac_cluster,hold_slack_ns,0.012086
+cabac_cluster,hold_slack_ns,0.01301
 cabac_cluster,max_delays_ns,11.005
 cabac_cluster,period_ns,1.005
-cabac_cluster,power_mw,331.892
-cabac_cluster,setup_slack_ns,0.016685
-cabac_cluster,synth_cells,6255
+cabac_cluster,power_mw,293.372
+cabac_cluster,setup_slack_ns,0.029442
+cabac_cluster,synth_cells,6252
 cabac_cluster,timed_endpoints,11602
-cabac_cluster,wire_length_um,469076
+cabac_cluster,wire_length_um,459797
 cabac_cluster_1100,bench_busy_end_ns,37244
 cabac_cluster_1100,bench_busy_start_ns,2883
 cabac_cluster_1100,bench_pixels_per_kcycle,3157
-cabac_cluster_1100,cell_area_um2,1852.42
-cabac_cluster_1100,core_area_um2,138308
-cabac_cluster_1100,die_area_um2,145217
+cabac_cluster_1100,cell_area_um2,1816.2
+cabac_cluster_1100,core_area_um2,128272
+cabac_cluster_1100,die_area_um2,134930
 cabac_cluster_1100,excepted_endpoints,440
 cabac_cluster_1100,exceptions,10
-cabac_cluster_1100,hold_slack_ns,0.012156
+cabac_cluster_1100,hold_slack_ns,0.013015
 cabac_cluster_1100,max_delays_ns,10.909
 cabac_cluster_1100,period_ns,0.909
-cabac_cluster_1100,power_mw,365.821
-cabac_cluster_1100,setup_slack_ns,0.002278
-cabac_cluster_1100,synth_cells,6274
+cabac_cluster_1100,power_mw,323.576
+cabac_cluster_1100,setup_slack_ns,0.021365
+cabac_cluster_1100,synth_cells,6261
 cabac_cluster_1100,timed_endpoints,11602
-cabac_cluster_1100,wire_length_um,465047
+cabac_cluster_1100,wire_length_um,445133
 cabac_cluster_eco,bench_busy_end_ns,41203
 cabac_cluster_eco,bench_busy_start_ns,3468
 cabac_cluster_eco,bench_pixels_per_kcycle,3158
@@ -50,30 +50,30 @@ cabac_cluster_eco,wire_length_um,474568
 cabac_partition,bench_busy_end_ns,114990
 cabac_partition,bench_busy_start_ns,11078
 cabac_partition,bench_pixels_per_kcycle,396
-cabac_partition,cell_area_um2,6160.6
-cabac_partition,core_area_um2,11863.1
-cabac_partition,die_area_um2,12338.3
+cabac_partition,cell_area_um2,5558.9
+cabac_partition,core_area_um2,10828
+cabac_partition,die_area_um2,11282.2
 cabac_partition,excepted_endpoints,0
 cabac_partition,exceptions,2
-cabac_partition,hold_slack_ns,0.007264
+cabac_partition,hold_slack_ns,0.009029
 cabac_partition,period_ns,1.005
-cabac_partition,power_mw,40.9037
-cabac_partition,setup_slack_ns,0.047423
-cabac_partition,synth_cells,35774
-cabac_partition,timed_endpoints,31348
-cabac_partition,wire_length_um,288937
+cabac_partition,power_mw,36.0963
+cabac_partition,setup_slack_ns,0.110468
+cabac_partition,synth_cells,29245
+cabac_partition,timed_endpoints,32040
+cabac_partition,wire_length_um,233684
 cabac_partition_1100,bench_busy_end_ns,104120
 cabac_partition_1100,bench_busy_start_ns,10030
 cabac_partition_1100,bench_pixels_per_kcycle,396
-cabac_partition_1100,cell_area_um2,6189.08
-cabac_partition_1100,core_area_um2,11863.1
-cabac_partition_1100,die_area_um2,12338.3
+cabac_partition_1100,cell_area_um2,5545.5
+cabac_partition_1100,core_area_um2,10828
+cabac_partition_1100,die_area_um2,11282.2
 cabac_partition_1100,excepted_endpoints,0
 cabac_partition_1100,exceptions,2
-cabac_partition_1100,hold_slack_ns,0.010591
+cabac_partition_1100,hold_slack_ns,0.001486
 cabac_partition_1100,period_ns,0.909
-cabac_partition_1100,power_mw,45.0925
-cabac_partition_1100,setup_slack_ns,0.025268
-cabac_partition_1100,synth_cells,35908
-cabac_partition_1100,timed_endpoints,31344
-cabac_partition_1100,wire_length_um,295663
+cabac_partition_1100,power_mw,39.8097
+cabac_partition_1100,setup_slack_ns,0.043647
+cabac_partition_1100,synth_cells,29246
+cabac_partition_1100,timed_endpoints,32040
+cabac_partition_1100,wire_length_um,233819
