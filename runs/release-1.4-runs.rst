@@ -54,6 +54,21 @@ u_sub_buffer.g_half[1].u_memory.u_macro/clk``). 9585965 takes leaves of the
 ungated tree alone. The second was stopped when processes of the first, left
 running, wrote into its fresh build folder. Both builds were deleted.
 
+Bump sources
+------------
+
+The sign-off command's power sources, ``signoff/cabac_cluster.bumps.toml``,
+were still those of the 520.56 um die of releases 1.0 to 1.2 when release
+1.3 built a die of 538.92 um. The flow centres the bumps on the die, so
+release 1.3's sign-off IR figures rest on sources some 9 um west of that
+die's pad sites, on the same M9 straps. From f2671e4 the file is written
+from the floorplan log of the 995 MHz cluster (``make bump-sources``), and
+``make bumps-check``, which runs before the cluster's sign-off, fails where
+the committed file is not what the floorplanned die gives. On release 1.3's
+build it fails (``bumps: signoff/cabac_cluster.bumps.toml is not that of
+the die 538.92 269.46 um``); on both calls above it passes for the 519.48 um
+die.
+
 Own checks
 ----------
 
