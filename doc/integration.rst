@@ -528,7 +528,9 @@ first. What differs is in the views: the netlists, the timing views and
 SPEF, the clock latencies, the power and the IR maps. ``reg_clk`` (10 ns),
 the shift mode (10 ns), the cluster's port budgets and the register map are
 unchanged. The README's table gives the grade's figures beside the 995 MHz
-cluster's, from ``release-1.4-runs``.
+cluster's, from ``release-1.4-runs``. Both levels of both configurations are
+signed off under the release bars in those runs, the grade's cluster with
+its ``[frozen]`` ports, pins, pin order and outline among its checks.
 
 ``make handoff GRADE=1100`` writes the grade's views into
 ``build/handoff_1100``, with the same files and manifest as the release's

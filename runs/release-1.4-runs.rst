@@ -6,8 +6,14 @@ registers behind clock gates, so that both levels meet their die-area goals
 (``die-area-1``). Its two handed-over configurations, the 995 MHz partition
 and cluster and the 1.1 GHz grade, were each laid out from synthesis in a
 fresh clone of commit 9585965 with an empty build folder, with
-``THREADS=8`` and the sign-off command's ``--record``. Each was then signed
-off again under the release bars in a second fresh clone of the same commit.
+``THREADS=8`` and the sign-off command's ``--record``. Each was then built
+again and signed off under the release bars in a fresh clone of commit
+e25fea6, whose design files are those of 9585965 and whose recorded figures
+are those of the first calls; the four GDS files came out with the same
+checksums.
+
+A first pair of release calls at 9585965 failed only the ``record`` check of
+each partition, against release 1.3's recorded figures, and was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +39,15 @@ off again under the release bars in a second fresh clone of the same commit.
        (``runs/signoff.csv``, written by ``--record``); the layout picture
        ``runs/cluster_final.png``
    * - ``make signoff RELEASE=1`` (clone a2)
-     - 9585965, from 01:28:12
-     - running when this record was written
+     - e25fea6 (tag ``release-1.4``), 01:54:16 to 02:55:29, exit 0
+     - ``cabac_partition`` SIGNOFF PASS, 29 passed; ``cabac_cluster``
+       SIGNOFF PASS, 31 passed, ``record`` among them in each; the mutant
+       proofs and every own check pass with the figures above
    * - ``make signoff RELEASE=1 GRADE=1100`` (clone d2)
-     - 9585965, from 01:28:12
-     - running when this record was written
+     - e25fea6, 01:54:16 to 03:01:56, exit 0
+     - ``cabac_partition_1100`` SIGNOFF PASS, 29 passed;
+       ``cabac_cluster_1100`` SIGNOFF PASS, 32 passed; every own check
+       passes with the figures above
 
 Clone d's call builds the 995 MHz levels first, as the grade's frozen
 reference and the source of its partition's core. Their DEF files have the

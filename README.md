@@ -68,8 +68,10 @@ cluster.
 Both configurations were laid out from synthesis and run through the
 sign-off command and the own checks (`runs/release-1.4-runs.rst`). The
 sign-off command reads SIGNOFF PASS on all four configurations, with no
-pending row, and every own check passes. The calls under the release bars
-on the same commit had not ended when this was written.
+pending row, and every own check passes. Release 1.4 is signed off: both
+configurations were built again from a fresh clone of commit e25fea6 (tag
+`release-1.4`) and read SIGNOFF PASS on all four configurations under the
+release bars, with the same GDS checksums.
 
 The ECO of release 1.1 is out of the build and CI. Its make file, script,
 patch and sign-off configuration (`mk/eco.mk`, `eco/`,
@@ -130,7 +132,7 @@ everything that is specific to one tool.
 | 1.1 | 7b50f47 (tag `release-1.1`), with the ECO of `eco/` | `signoff-clean-3`, `eco-row-tags-1` |
 | 1.2: the grade, and the corrected bench for all | 0cd47f9 (tag `release-1.2`) | `release-1.2-runs`; the grade's closure in `grade-1100-closure-1` |
 | 1.3: the six faults mended, the row tags from synthesis | 0c8626f and later on main, not signed off (die area) | `release-1.3-runs`, `faults-h-1` |
-| 1.4: the partition's enabled registers behind clock gates, within the die-area goals | 9585965 | `release-1.4-runs`, `die-area-1` |
+| 1.4: the partition's enabled registers behind clock gates, within the die-area goals | e25fea6 (tag `release-1.4`), laid out first at 9585965 | `release-1.4-runs`, `die-area-1` |
 
 Release 1.2 keeps the layouts of releases 1.0.1 and 1.1: its build gave
 their GDS checksums. The table's figures are those of release 1.4
