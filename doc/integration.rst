@@ -570,8 +570,10 @@ Three inputs of the figures above are assumptions rather than results:
 
 The DRC figures are a sample as well. The sign-off command's deck reads a
 draw of windows about 10 um on a side, favouring those with more wires.
-Release 1.4's layouts were read by its default draw alone, with no marker
-beyond the rules that stock blocks break: 36 of the partition's 121 windows
-(29.8% of its die) and 271 of the cluster's 1,352 (20.0%), at each grade
+Over the default draw and further draws of the 995 MHz layouts, with no
+marker beyond the rules that stock blocks break, the union read 94 of the
+partition's 121 windows (77.7% of its die, seeds 1 to 4) and 424 of the
+cluster's 1,352 (31.4%, seed 1) (``drc-draws-4``). The grade's layouts were
+read by the default draw alone: 36 and 271 windows
 (``release-1.4-runs``). The rest of each GDS that is handed over has not
 been read by any DRC run.

@@ -480,3 +480,12 @@ violations stand in the DRC column until a deck has run.
      -
      - 0 beyond stock
      - 11,282 and 134,930
+   * - `drc-draws-4 <drc-draws-4.rst>`_
+     - both levels, 995 MHz, release 1.4
+     - DRC draws: partition seeds 1 to 4, cluster seed 1
+     -
+     -
+     -
+     -
+     - 0 beyond stock; 94 of 121 and 424 of 1,352 windows read
+     -

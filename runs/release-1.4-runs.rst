@@ -205,4 +205,6 @@ tried for equivalence, nor for differences that no output uses, because
 the command's synthesis of them was killed (``yosys exited with -9``) while
 both calls shared the memory. The check's bar is met without them.
 
-Not run: DRC draws beyond the sign-off command's default one.
+DRC draws beyond the sign-off command's default one ran afterwards on the
+995 MHz layouts (``drc-draws-4``); the grade's layouts were read by the
+default draw alone.

@@ -42,7 +42,7 @@ the workload derivation, the design review and the integration notes.
 | Clock tree, cluster | slew at most 60 ps at TT | 22.7 ps; latency 585 ps, skew 21.9 ps | 20.6 ps; 582 ps, 17.5 ps |
 | Scan | 8 chains a partition, 17 at the top | 8 of 955 or 956 flops; 16 of 3,932 to 3,934 and one of 79; every chain shifts | the same chains |
 | Memory BIST | all 40 macros on the final netlist | all 40 pass; five planted faults each reported at its memory | same |
-| DRC | no class beyond a stock block's | 0 beyond the stock rules; 36 of the partition's 121 windows and 271 of the cluster's 1,352 read | the same |
+| DRC | no class beyond a stock block's | 0 beyond the stock rules; 94 of the partition's 121 windows and 424 of the cluster's 1,352 read over five and two draws (`drc-draws-4`) | 0 beyond the stock rules; 36 and 271 windows, the default draw alone |
 
 Every figure comes from the runs of record of release 1.4
 (`runs/release-1.4-runs.rst`): `make signoff` with the sign-off command's
@@ -81,9 +81,9 @@ release bars (`runs/release-1.2-runs.rst`).
 
 Open:
 
-* DRC reads a sample of windows. Release 1.4's layouts were read by the
-  sign-off command's default draw alone (a third of the partition's windows
-  and a fifth of the cluster's); no further seed was run.
+* DRC reads a sample of windows: 77.7% of the 995 MHz partition's die and
+  31.4% of the cluster's (`runs/drc-draws-4.rst`), and of the grade's
+  layouts the default draw alone. Cluster seeds 2 to 4 were not run.
 * The figures that rest on the memories' typical-only views, their assumed
   power, ideal bumps and static IR are estimates (`doc/integration.rst`,
   Estimates).
